@@ -1,0 +1,35 @@
+# Toyon-TLD build: simulation, models, physical flow and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG  := signoff/toyon_tld.toml
+BUILD   := build
+
+export TMPDIR := /tmp
+
+# HELP
+help:
+	@echo "make ci        checks that CI runs: lock, design, bench, mutants, placement, early sign-off"
+	@echo "make model     Murphi models (outside CI)"
+	@echo "make synth | floorplan | place | route | final   physical flow stages"
+	@echo "make signoff   whole sign-off from a clean checkout"
+
+# FUNCTION
+.PHONY: bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+.PHONY: mutants
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+-include model/model.mk
+-include flow/flow.mk
+
+.PHONY: ci
+ci: mutants place early floorplan-check
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*

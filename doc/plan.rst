@@ -1,0 +1,434 @@
+Toyon-TLD plan
+==============
+
+Toyon-TLD decodes both directions of one x4 scale-up link for the protocol
+analyzer, and the chip carries 16 copies of it, one for each link. The block
+``toyon_tld`` is flat and built in ASAP7, with core_clk at 1.0625 GHz
+(941.176 ps). It holds about 50,000 standard cells and eight
+``fakeregfile_128x64`` two-port macros. Ports, formats, registers and the
+outcome of each error and reset are specified in the
+`interface <interface.rst>`_. This page gives the structure behind them.
+
+Figures marked (estimate) are calculated here, and each gives way to the
+figure of the run that measures it (first synthesis, placement, clock tree or
+sign-off). Timing that involves a macro rests on its typical-only
+Liberty and stays an estimate until sign-off.
+
+Function
+--------
+
+Each direction has a flit unpack, header decoders, address restore and
+record formatter, grouped in ``tld_direction``. The tag tracker, latency
+output, control and timestamp synchronizer serve both directions.
+
+================  =======================  ==========  =====  =========================================
+Unit              Module                   Copies      Cells  Work
+================  =======================  ==========  =====  =========================================
+Flit unpack       ``tld_flit_unpack``      2                  input register, framing, slot map,
+                                                              steering of header slots into D lanes
+Header decode     ``tld_header_decode``    2 x D              fields, bank and row, match vectors
+Address restore   ``tld_addr_restore``     2                  bank schedule, two cache macros,
+                                                              forwarding, parity, valid bits, clear
+Record formatter  ``tld_record_format``    2                  records straight into the output
+                                                              register, short record queue
+Tag tracker       ``tld_tag_tracker``      1                  two tag tables (four macros), write
+                                                              buffers, valid bits, stray and
+                                                              duplicate detection, latency
+Latency output    ``tld_latency_out``      1                  output register of ``lat_*``
+Control           ``tld_control``          1                  APB slave, registers, counters
+Timestamp         ``tld_ts_sync``          1                  capture, synchronizers, Gray to binary
+Enables           ``tld_region_enable``    1                  region resets, five clock enables
+Total at D = 4                                                planned about 50,000 (requirement)
+================  =======================  ==========  =====  =========================================
+
+The cell column and its total are entered from the first synthesis run at
+D = 4, counted per module before flattening. That count decides whether 4 is
+the value of D nearest the planned 50,000 cells. D = 4 is the built value.
+
+Macros, clock gates, clock muxes and synchronizers are used only through
+their wrappers: ``tld_sram_128x64`` (the macro with one clock gate on each
+port, enabled by that port's access), ``tld_clock_gate``, ``tld_clock_mux``,
+``tld_sync`` (two flops) and ``tld_reset_sync``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which beat 3 of a flit is at the port. Each row gives
+the cycle in which a register stage holds its data.
+
+=======  ========================================================  ============================
+Cycle    Register stage                                            Placed in
+=======  ========================================================  ============================
+1        input register holds beat 3                               north band, free clock
+2        lane registers complete                                   decode region
+3        decode registers, match vectors, cache valid bits         decode region
+4 to 7   cache access, one per bank a cycle, lookups first         beside the cache macros
+6, 7     read data registers                                       beside the cache macros
+8        resolve register (restored addresses, parity results)     decode region
+9 to 12  output register ``rec_x_*``, one record a cycle           north band
+=======  ========================================================  ============================
+
+A flit without bank contention (at most two lookups in one bank) has its
+records on the port in cycles 9 to 12. With three lookups in one bank they
+leave in 10 to 13, and with four in 11 to 14. Records leave in order, so a
+flit behind a fully contended flit slips by at most two cycles and still
+leaves by cycle 14. At one flit per four cycles the port carries four records
+in four cycles, and the slip stays at two cycles until a gap or a shorter
+flit absorbs it.
+
+The tag path starts from the lane registers. Header i of a flit moves as
+follows.
+
+=======  ===================================================================
+Cycle    Tag path of header i
+=======  ===================================================================
+2 + i    kind, tag, stream and opcode leave the lane registers
+3 + i    tag event register in the tag region. The event acts, a request
+         enters its table's write buffer, and a response's read address is
+         sampled at the edge that ends the cycle.
+4 + i    macro read data, buffered write goes to the macro
+5 + i    read data register, with the bypass word and its match bit
+6 + i    selected word, parity check, latency subtraction and saturation
+7 + i    result in its direction's half of ``lat_data``
+=======  ===================================================================
+
+Memories
+--------
+
+Each macro is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and
+one write port, 8.36 x 33.6 um, all pins on one long edge on M4). Its read
+data is valid 218 ps after ``rclk`` at the typical corner, and the
+typical-only Liberty is derated by 10%, which gives 240 ps. Read data is
+registered at the next edge with no logic in between.
+
+The silicon result of a read and a write of one row in the same cycle is
+undefined. The address caches do not do it, and the tag tables discard the
+macro word in that case. Macro contents are random after power-up and after
+scan shift. All valid bits are therefore flops with reset.
+
+==================  ======  ==============  =============================  ======================================
+Table               Macros  Bank            Row                            Word
+==================  ======  ==============  =============================  ======================================
+address cache A, B  2 each  ``stream[0]``   ``{stream[5:1], entry[1:0]}``  [47:0] address [63:16],
+                                                                           [53:48] parity, [63:54] written 0
+tag table A, B      2 each  ``tag[0]``      ``tag[7:1]``                   [47:0] request stamp, [53:48] stream,
+                                                                           [61:54] opcode, [63:62] parity
+==================  ======  ==============  =============================  ======================================
+
+Parity is even. Cache parity bit 48 + k covers word bits [8k+7:8k] for k = 0
+to 5. Tag table bit 62 covers bits [30:0] and bit 63 covers bits [61:31].
+
+Address restore
+---------------
+
+Each direction mirrors its sender's cache of 64 streams x 4 entries, banked by
+stream over two macros, with 256 valid flops. Installs carry their whole
+address. They are written from the decode registers and do not wait for a
+read.
+
+- Each bank serves one access a cycle in cycles 4 to 7 of its flit, the
+  flit's lookups to that bank first in header order, then its installs. A
+  flit has at most four headers, and all its installs are written by the
+  edge that ends cycle 7, one edge before the next flit's first read is
+  sampled.
+- A lookup that follows an install to the same stream and entry in the same
+  flit takes that install's address through the match vector. The vector is
+  computed in cycle 3 from the stream and entry fields alone and names the
+  latest such install. The forwarded address wins over the macro's word.
+- The resolve stage is a one-hot AND-OR of registered data (read data
+  registers and install addresses). No macro output feeds logic before a
+  register, which cuts the long same-flit chain across both banks.
+- Valid bits are read and updated at the decode stage in header order. An
+  earlier install in the same flit makes a later lookup valid.
+
+A header that could have been an install can be lost: a dropped flit, a
+framing error, a reserved flit type, or a slot map with more than four marks.
+All 256 valid bits of that direction are then cleared after the lost flit's
+decoded headers and before the next flit's. A lookup to a cleared entry is
+flagged unresolved, and a stale address with good parity cannot reach a
+record. The clear needs one edge, and the next flit's decode stage is at
+least four cycles away.
+
+Tag tracker and write buffer
+----------------------------
+
+Table A holds the requests of direction A and is read by responses of
+direction B, and table B the reverse. Each table is two macros banked by
+``tag[0]``, with 256 valid flops. A table sees at most one request and one
+response a cycle, and they act response first.
+
+- A response samples its read address at the edge that ends its event cycle,
+  clears the valid bit and gives a result. A clear valid bit counts as
+  stray.
+- A request sets the valid bit (a set bit counts as duplicate) and enters a
+  one-entry write buffer. The buffered write goes to the macro in the next
+  cycle while the next request enters the buffer, and one write port is
+  enough.
+- A read in the same cycle as a request to the same tag therefore reads the
+  old row. A read of the row held in the buffer takes the buffer's word. The
+  row compare and the buffer word are registered beside the read data, and
+  the selection is made in the following stage, off the macro output path.
+
+Each direction's results use one 64-bit half of ``lat_data``, and results of
+both directions can leave in one cycle. There is no merge, no queue and no
+drop.
+
+Clocks and modes
+----------------
+
+=========  ===========  ===========================================
+Clock      Period       Source
+=========  ===========  ===========================================
+core_clk   941.176 ps   capture fabric, north edge centre
+apb_clk    10 ns        asynchronous, west edge
+ts_clk     4 ns         chip time base, asynchronous, west edge
+scan_clk   10 ns        west edge, shift only
+=========  ===========  ===========================================
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both
+1). Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF,
+with 5% OCV, 28 ps of setup uncertainty and 8 ps of hold uncertainty. SLVT
+cells are at most 28% of the total.
+
+The port budgets are the specification's, measured from the mean clock
+arrival at the port registers. The margins below use SS Liberty values for an
+SDFH flop (about 100 ps from clock to output, about 40 ps of setup).
+
+==========================  =======================  ====================================
+Ports                       Budget                   Left for buffer and wire (estimate)
+==========================  =======================  ====================================
+``flit_*``                  input 380 ps             941 - 380 - 28 - 40 = 493 ps
+``rec_*``, ``lat_*``        output 400 ps            941 - 400 - 28 - 100 = 413 ps
+``apb_p*``                  4.5 ns each way          about 5.3 ns
+``ts_gray``                 input 2.0 ns             about 1.9 ns
+``scan_in``, ``scan_out``   4.5 ns each way, shift   about 5.3 ns
+==========================  =======================  ====================================
+
+The port registers sit next to their pins, and these margins are wide. The
+tight paths are inside. The macro read path leaves 941 - 240 - 28 - 40 =
+633 ps, less the delay of the port clock gate in front of the macro clock
+(estimate). The tag event crossing from the lane registers of direction B to
+the tag tracker at the south centre is about 100 um long and has
+941 - 28 - 100 - 40 = 773 ps (estimate).
+
+Clock trunk and regional gating
+-------------------------------
+
+Each clock root has a ``tld_clock_mux`` that selects scan_clk when
+``scan_mode`` is 1. The core_clk mux sits at the pin, at the centre of the
+north edge. A placed trunk runs south to the block centre (about 48 um) and
+branches to the five regional gates at taps inside their regions: decode A,
+decode B, tag tracker, record output and control. A sixth, ungated branch
+feeds the free-running flops. The branches are matched so that trunk arrival
+at the five gates lies within 30 ps. The tree below each gate is built
+separately, and each macro's clock pins hang on the register tree of their
+region rather than on a separate macro tree.
+
+==========================================================  ================
+Clock budget                                                ps
+==========================================================  ================
+mux, trunk and matched branch to a gate                     180 (estimate)
+gate and subtree to the leaves                              130 (estimate)
+insertion delay, limit 350                                  310 (estimate)
+arrival window at the five gates                            30
+spread left for the subtrees within the 80 ps skew limit    50
+==========================================================  ================
+
+The clock tree stage reports trunk arrival at each gate, insertion delay and
+skew. The input registers (free branch) and the output registers (record
+region) are port registers, and their arrivals must also meet the sign-off
+port-skew window (ASAP7: 5% of the period or 30 ps of the mean).
+
+Each enable is a register on the free-running clock, and a gate passes
+edge k when its enable held 1 in cycle k - 1. The busy terms below are an OR
+of the valid bits held in registers of that region (never a port input), true
+while some register of the region holds work that must move at a later edge.
+Because the valid bit of each stage is in busy, a stage that holds work gets
+its next edge.
+
+=============  ==============================  ==========================================
+Gate           Flops behind it                 Enable register input
+=============  ==============================  ==========================================
+decode A, B    unpack after the input          ``flit_x_valid`` at the port, decode
+               register, decode, address       busy, region reset
+               restore, cache macros
+tag tracker    tag tracker, four macros        a decode enable within the last two
+                                               cycles, tag busy, region reset
+record output  both formatters, latency        a decode or tag enable within the last
+               output                          two cycles, record busy, region reset
+control        counters, core side of APB      a decode or tag enable within the last
+               handshake and TIME capture      two cycles, control busy (count events
+                                               pending, an APB handshake in progress),
+                                               region reset
+=============  ==============================  ==========================================
+
+Each enable also stays on for one cycle after its region's reset ends.
+Count events are held until the counter takes them.
+
+The decode enable registers sit in the north band beside the input
+registers, on the same free leaf clock, and take ``flit_x_valid`` straight
+from the port. The gate is then open for the edge that moves beat 0 into the
+lane registers, also for the first flit after idle or reset. The path from
+these registers to the gates at the trunk taps is about 60 um long, and the
+gate's clock arrives about 130 ps before the leaves. With about 65 ps of
+enable setup on the ICG and about 15 ps of OCV on the clock paths that the
+two do not share, the path has 941 - 130 - 28 - 100 - 65 - 15 = 603 ps for
+its wire (estimate). Placement timing checks it first.
+
+About 1,250 of some 13,000 core flops are free-running (estimate): the input
+registers (1,028), the timestamp synchronizer and binary register (96), the
+enable, reset and CDC registers. The 85% target holds while the core has at
+least 1,250 / 0.15 = 8,300 flops. The first synthesis run gives the count.
+
+The macro clocks are gated a second time inside ``tld_sram_128x64``, each
+port by its access, which matters for power (see Power grid).
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous inputs. Each passes through
+a ``tld_reset_sync`` in its domain and then through one free-running
+register per region, and the flops that need a reset use it synchronously.
+Wide data registers have no reset, except the output registers, which the
+interface requires to read 0 after reset. The ts_clk domain has no reset, and
+neither have the timestamp synchronizer and binary register, so the first
+flit after a core reset gets the current time.
+
+The enables take the reset from the synchronizer output, one edge ahead of
+the region registers. The gates are then open at the first edge that carries
+the region reset. A region's flops are reset at the fourth core_clk edge
+after ``core_rst_n`` falls and leave reset at the third edge that samples it
+high. While a domain is in reset its ports accept nothing.
+
+Clock domain crossings
+----------------------
+
+==========================  ================================  ====================================
+Crossing                    Scheme                            Bound and reason
+==========================  ================================  ====================================
+``ts_gray`` to core_clk     captured on ts_clk, each bit      941 ps, well under the 4 ns ts_clk
+                            through ``tld_sync``, then Gray   period, so the core never mixes bits
+                            to binary                         of two changes
+APB to core                 four-phase request, each way      941 ps on the held address and data,
+                            through ``tld_sync``, held        less than the two-edge delay of the
+                            address and data                  request synchronizer
+core to APB                 acknowledge, held read data,      10 ns (one apb_clk period) on the
+                            core reset state for STATUS       held data, less than the two-edge
+                                                              delay of the acknowledge
+                                                              synchronizer
+``core_rst_n``,             ``tld_reset_sync``                one period of the receiving clock
+``apb_rst_n``
+==========================  ================================  ====================================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, and carries its reason in the constraints.
+
+Scan
+----
+
+Scan is full. Scan flops (SDFH, QN only, so chains invert) replace the plain
+flops after synthesis, and the chains are stitched in placement order. The RTL
+declares the scan ports and ties ``scan_out`` to 0. A chain stays within one
+clock domain and does not end on a synchronizer's first stage.
+``scan_in[13:0]`` and ``scan_out[13:0]`` carry 14 core chains, bit 14 the APB
+chain and bit 15 the ts_clk chain. At 1,000 flops a chain the core can hold
+14,000 flops, and about 13,000 give chains of about 930 (estimate), 9.3 us a
+load at 100 MHz.
+
+In shift all clock roots run on scan_clk, and all clock gates are on,
+because the ICG test enable is ``scan_en``. The macro port gates open too, so
+the macros are written during shift, and a functional reset must follow.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge north, sized for 53%
+utilization with the macros included.
+
+=============================================================  ==================
+Area (estimate)                                                um2
+=============================================================  ==================
+13,000 SDFHx1 flops at 0.365 um2                               4,740
+37,000 other cells at about 0.08 um2                           2,960
+eight macros at 8.36 x 33.6 um                                 2,250
+core at 53%, (4,740 + 2,960 + 2,250) / 0.53                    18,770
+outline, 2:1                                                   about 194 x 97 um
+outline from the first synthesis run
+=============================================================  ==================
+
+The flops are counted as scan flops from the start, and scan insertion does
+not raise the utilization. The final outline is entered in the last row from
+the first synthesis run, and the sizes below scale with it.
+
+North edge. The five wide groups hold 1,671 signals, and core_clk brings the
+edge to 1,672 pins. A 194 um edge has 4,040 M5 tracks (48 nm pitch) and
+3,030 M7 tracks (64 nm pitch). The pins need an average pitch of 194 / 1,672
+= 0.116 um along the edge, or 0.232 um on each layer when they alternate,
+which is one track in 4.8 on M5 and one in 3.6 on M7. Packed at one pin in
+two tracks they would need about 92 um. The edge length is set by area, not by
+pins. The north band carries no power straps on M5 or M7.
+
+Under the pins, the north band holds the 1,671 port registers (about 610 um2
+as SDFH) and their port buffers, about 7 um deep at 53% (estimate). Direction
+A occupies the west half and direction B the east half as mirror images, so
+each flit bus enters above its decode region. The record formatters and the
+latency output sit at the north centre under their pins. Control and
+timestamp sync sit on the west edge near the APB and timestamp pins.
+
+South row. The eight macros stand upright, flush with the south core edge,
+in pairs placed back to back with their pins facing outward (west macro R0,
+east macro MY): cache A near 20% of the width, tag table A near 40%, tag
+table B near 60% and cache B near 80%. The tag tracker sits at the south
+centre between its macros.
+
+- A pair is 16.7 um wide, and with a 6 um channel on each pin side it takes
+  28.7 um. Pair centres 39 um apart leave about 10 um of logic between the
+  channels of neighbouring pairs, and 24 um at each end.
+- The row is 33.6 um tall (35% of the height). The four pairs with their
+  channels take 115 um of its 194 um.
+- A channel (6 x 33.6 = 202 um2) holds the hold buffers of the macro's 80
+  switching inputs (about five each, about 30 um2), the 64 read data flops
+  and about 80 address and write data flops (about 52 um2), about 40% in all
+  (estimate).
+
+The regions are soft guides derived from this data flow and written as
+scripts that find their objects by query.
+
+Power grid
+----------
+
+The rails are on M1 and M2, and the main mesh is on M8 (horizontal) and M9
+(vertical). M8 and M9 carry no signals. M5 straps over each macro reach its
+M4 supply stripes. Over the north band the mesh reaches the rails by via
+stacks alone. The block is fed on M9 from the chip's bumps, one bump for each
+rail at a 40 um pitch. Sign-off models each bump as points along the M9
+straps of its rail under its 16 um pad.
+
+The static drop is at most 3% per rail, 18.9 mV at 0.63 V, with 2.5 mW for
+each macro, which sign-off adds to the macro's Liberty power.
+
+The Liberty charges 1.345 pJ on each edge of a macro clock pin. Free
+running, that is 2 pins x 2 edges x 1.345 pJ x 1.0625 GHz = 5.7 mW a macro,
+more than twice the 2.5 mW budget figure, and sign-off would add the 2.5 mW on
+top. Each port clock is therefore gated by the port's access, and an access
+costs one pulse (2.7 pJ). At 74% occupancy with half the headers requests, a
+macro averages about 0.5 to 1.1 mW. A tag table bank reaches 2.1 mW when one
+direction carries only requests and the other only responses (estimate).
+
+The worst place is a south bump cell (40 x 40 um) over a tag table pair. It
+carries 5.0 mW of the sign-off addition, about 2.2 mW of gated macro clocks
+and about 1.7 mW of logic, taking 1.6 W/mm2 over the rest of the cell
+(estimate). Scaled from the sign-off tool's ASAP7 notes (1.3% at 4 mW a bump
+with the same pad model and a 50 um pitch), 8.9 mW gives about 2.9%. Free
+running clocks would give about 18 mW and 5.9%, and one-sided traffic with
+gated clocks about 10.9 mW and 3.5% (estimate). The margin is small. The
+south row is the first thing to read in the sign-off IR report of the first
+full run, which gives the measured figure.
+
+D below 4
+---------
+
+D is a parameter of ``toyon_tld``. With D below 4 a flit with more than D
+headers takes a second decode pass in the next four-cycle slot, under the same
+bank schedule. That path must elaborate, but it is not built or verified, and
+its behaviour at the ports under full load is not specified.
