@@ -24,11 +24,17 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
--include model/model.mk
--include flow/flow.mk
+include model/model.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(BUILD)/flow/placed.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
 
 .PHONY: ci
-ci: mutants place early floorplan-check
+ci: mutants place-check early floorplan-check floorplan-check-faults
 
 .PHONY: clean
 clean:

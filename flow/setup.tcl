@@ -1,0 +1,103 @@
+# FLOORPLAN PLAN
+# Fractions of the core width and height, so that the plan follows the
+# outline that synthesis sizes.
+set ::plan(utilization)   0.53
+set ::plan(aspect)        2.0        ;# width over height, long edge north
+set ::plan(margin_y)      2.16       ;# die to core, a common multiple of the row and M4 pitches
+set ::plan(margin_x)      4.32       ;# twice margin_y keeps die and core both 2:1
+set ::plan(north_band)    14.0       ;# um below the north edge kept free of M5 and M7 straps
+set ::plan(macro_channel) 6.0        ;# um of channel on each macro pin side
+
+# Macro pair centres, west to east
+set ::plan(macro_pairs) {
+  cache_a 0.20
+  tag_a   0.40
+  tag_b   0.60
+  cache_b 0.80
+}
+
+# CLOCK TRUNK TAPS
+# The trunk runs from the core clock mux under the core_clk pin at the
+# north centre to the block centre and branches there. Each regional gate sits at its tap, inside its
+# region, and the clock stage places the trunk buffers at these points.
+set ::plan(trunk_taps) {
+  trunk_north   0.50 0.97
+  trunk_centre  0.50 0.50
+  decode_a      0.25 0.55
+  decode_b      0.75 0.55
+  tag           0.50 0.30
+  record        0.50 0.82
+  control       0.07 0.50
+}
+set ::plan(clock_root) {0.50 0.99 u_core_clock_mux}
+set ::plan(trunk_gates) {
+  decode_a u_gate_decode_a
+  decode_b u_gate_decode_b
+  tag      u_gate_tag
+  record   u_gate_record
+  control  u_gate_control
+}
+
+# REGION GUIDES
+# Boxes as {x0 y0 x1 y1} fractions of the core, and the hierarchy that each
+# one guides. Later entries win where an instance matches several.
+set ::plan(regions) {
+  direction_a {0.00 0.00 0.50 1.00} {u_direction_a/*}
+  direction_b {0.50 0.00 1.00 1.00} {u_direction_b/*}
+  tag         {0.30 0.00 0.70 0.50} {u_tag/*}
+  record      {0.25 0.65 0.75 1.00} {u_direction_a/u_format/* u_direction_b/u_format/* u_latency/*}
+  control     {0.00 0.15 0.18 0.85} {u_control/* u_ts_sync/*}
+}
+
+# SHARED QUERIES
+proc plan_core {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+            [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+}
+
+proc plan_point {fx fy} {
+  lassign [plan_core] x0 y0 x1 y1
+  return [list [expr {$x0 + $fx * ($x1 - $x0)}] [expr {$y0 + $fy * ($y1 - $y0)}]]
+}
+
+proc plan_box {box} {
+  lassign $box fx0 fy0 fx1 fy1
+  return [concat [plan_point $fx0 $fy0] [plan_point $fx1 $fy1]]
+}
+
+# Follows a clock net up through buffers, inverters and clock gates to the
+# clock mux that drives it. Gives the domain, named by that mux, and the
+# regional gate passed on the way, if any.
+proc clock_root {net} {
+  set gate ""
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_(\w+)_clock_mux/} [$inst getName] -> domain]} {
+      return [list $domain $gate]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[regexp {^(u_gate_\w+)/} [$inst getName] -> region_gate]} {
+        set gate $region_gate
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list none $gate]
+}

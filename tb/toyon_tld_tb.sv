@@ -1,0 +1,1641 @@
+`timescale 1ns/1ps
+
+module toyon_tld_tb;
+
+  import tld_ref_model::*;
+  import tld_tb_pkg::*;
+
+  localparam real         APB_PERIOD_NS  = 10.0;
+  localparam real         TS_PERIOD_NS   = 4.0;
+  localparam real         SCAN_PERIOD_NS = 10.0;
+  localparam logic [31:0] ID_VALUE       = 32'h544C_0104;   // D = 4
+  localparam int          CORE_ACCESS_LIMIT = 16;
+
+  localparam logic [11:0] ID_ADDRESS        = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS    = 12'h004;
+  localparam logic [11:0] COMMAND_ADDRESS   = 12'h008;
+  localparam logic [11:0] TIME_LOW_ADDRESS  = 12'h010;
+  localparam logic [11:0] TIME_HIGH_ADDRESS = 12'h014;
+
+  // PORTS
+  logic          core_clk = 0;
+  logic          core_rst_n = 0;
+  logic          apb_clk = 0;
+  logic          apb_rst_n = 0;
+  logic          ts_clk = 0;
+  logic          scan_clk = 0;
+  logic [511:0]  flit_a_data = '0;
+  logic          flit_a_valid = 0;
+  logic          flit_a_first = 0;
+  logic [511:0]  flit_b_data = '0;
+  logic          flit_b_valid = 0;
+  logic          flit_b_first = 0;
+  logic [255:0]  rec_a_data;
+  logic          rec_a_valid;
+  logic [255:0]  rec_b_data;
+  logic          rec_b_valid;
+  logic [127:0]  lat_data;
+  logic          lat_valid;
+  logic          apb_psel = 0;
+  logic          apb_penable = 0;
+  logic          apb_pwrite = 0;
+  logic [11:0]   apb_paddr = '0;
+  logic [31:0]   apb_pwdata = '0;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [47:0]   ts_gray = '0;
+  logic          scan_mode = 0;
+  logic          scan_en = 0;
+  logic [15:0]   scan_in = '0;
+  logic [15:0]   scan_out;
+
+  toyon_tld dut (
+    .flit_a_data (flit_a_data),
+    .flit_a_valid(flit_a_valid),
+    .flit_a_first(flit_a_first),
+    .flit_b_data (flit_b_data),
+    .flit_b_valid(flit_b_valid),
+    .flit_b_first(flit_b_first),
+    .rec_a_data  (rec_a_data),
+    .rec_a_valid (rec_a_valid),
+    .rec_b_data  (rec_b_data),
+    .rec_b_valid (rec_b_valid),
+    .lat_data    (lat_data),
+    .lat_valid   (lat_valid),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .ts_clk      (ts_clk),
+    .ts_gray     (ts_gray),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string           test_name = "";
+  longint unsigned seed = 1;
+  real             core_period_ns = 0.94118;
+  int              flip_row = -1;
+  longint          watchdog_ns = 300000;
+  tld_model        model;
+  tld_stimulus     stim;
+
+  // FAILURES
+  int failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void report(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  // CLOCKS
+  // In the scan run the functional clocks stop and every domain runs on scan_clk, so the
+  // bench follows the clock that scan_mode selects.
+  bit  functional_clocks = 1;
+  bit  scan_clock_on = 1;
+  wire core_tick = scan_mode ? scan_clk : core_clk;
+  wire apb_tick = scan_mode ? scan_clk : apb_clk;
+  wire ts_tick = scan_mode ? scan_clk : ts_clk;
+
+  initial begin : core_clock_generator
+    longint edges = 0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      edges++;
+      #(edges * core_period_ns / 2.0 - $realtime);
+      core_clk = functional_clocks ? ~core_clk : 1'b0;
+    end
+  end
+
+  initial begin : apb_clock_generator
+    #2.1;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = functional_clocks ? ~apb_clk : 1'b0;
+  end
+
+  initial begin : ts_clock_generator
+    #1.3;
+    forever #(TS_PERIOD_NS / 2.0) ts_clk = functional_clocks ? ~ts_clk : 1'b0;
+  end
+
+  initial begin : scan_clock_generator
+    #0.7;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+  end
+
+  // TIME BASE
+  logic [47:0] ts_count = '0;
+
+  function automatic logic [47:0] gray(logic [47:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // In scan mode the count moves on every fourth scan_clk edge, so the lag bound keeps its
+  // meaning when the whole block runs on one clock.
+  logic [1:0] scan_divider = '0;
+
+  always @(posedge ts_tick) begin
+    scan_divider <= scan_divider + 2'd1;
+    if (!scan_mode || scan_divider == 2'd3) begin
+      ts_count <= ts_count + 48'd1;
+      ts_gray <= gray(ts_count + 48'd1);
+    end
+  end
+
+  always @(posedge core_tick)
+    cycle <= cycle + 1;
+
+  // WATCHDOG
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(real'(watchdog_ns));
+    fail($sformatf("watchdog: run %s not finished after %0d ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // BEAT QUEUES
+  logic [511:0] held_data [2];
+  longint       mark_cycle [256];
+  realtime      mark_time [256];
+
+  // CORE RESET AND OUTPUT CHECKS
+  bit           core_reset_request = 1;
+  longint       reset_fall_cycle = 0;
+  longint       reset_release_cycle = -1;
+  bit           power_up = 1;
+  bit           outputs_flushed = 1;
+  logic [255:0] last_record [2];
+  logic [127:0] last_latency = '0;
+
+  function automatic void check_core_outputs();
+    logic [255:0] record_data [2];
+    logic         record_valid [2];
+    bit           resetting;
+    bit           optional;
+
+    record_data[0] = rec_a_data;
+    record_data[1] = rec_b_data;
+    record_valid[0] = rec_a_valid;
+    record_valid[1] = rec_b_valid;
+
+    resetting = reset_release_cycle < 0 || cycle <= reset_release_cycle + 2;
+    if (!resetting && cycle == reset_release_cycle + 3) begin
+      power_up = 0;
+      last_record[0] = '0;
+      last_record[1] = '0;
+      last_latency = '0;
+    end
+
+    if (resetting) begin
+      if (power_up)
+        return;
+      optional = cycle <= reset_fall_cycle + 3;
+      if (!optional && !outputs_flushed) begin
+        model.flush_outputs();
+        outputs_flushed = 1;
+      end
+      if (optional) begin
+        for (int d = 0; d < 2; d++)
+          if (record_valid[d])
+            report(model.take_record(d, cycle, record_data[d]));
+        report(model.check_latency(cycle, lat_valid, lat_data, 1));
+      end else begin
+        if (rec_a_valid || rec_b_valid || lat_valid)
+          fail($sformatf("output valid during core reset (fell in cycle %0d): rec_a %b rec_b %b lat %b",
+                         reset_fall_cycle, rec_a_valid, rec_b_valid, lat_valid));
+      end
+      return;
+    end
+
+    for (int d = 0; d < 2; d++) begin
+      if (record_valid[d])
+        report(model.take_record(d, cycle, record_data[d]));
+      else if (record_data[d] !== last_record[d])
+        fail($sformatf("rec_%s_data changed while rec_%s_valid is low: %h", d ? "b" : "a", d ? "b" : "a",
+                       record_data[d]));
+      last_record[d] = record_data[d];
+    end
+
+    report(model.check_latency(cycle, lat_valid, lat_data, 0));
+    if (!lat_valid && lat_data !== last_latency)
+      fail($sformatf("lat_data changed while lat_valid is low: %h", lat_data));
+    last_latency = lat_data;
+  endfunction
+
+  function automatic void drive_core_reset();
+    if (core_reset_request && core_rst_n) begin
+      core_rst_n = 0;
+      reset_fall_cycle = cycle;
+      reset_release_cycle = -1;
+      outputs_flushed = 0;
+      model.core_reset(1, cycle);
+    end else if (!core_reset_request && !core_rst_n) begin
+      core_rst_n = 1;
+      reset_release_cycle = cycle;
+      model.core_reset(0, cycle);
+    end
+  endfunction
+
+  function automatic void drive_beats();
+    beat_t b [2];
+    for (int d = 0; d < 2; d++) begin
+      if (stim.beat_queue[d].size() > 0) begin
+        b[d] = stim.beat_queue[d].pop_front();
+        if (b[d].mark != 0) begin
+          mark_cycle[b[d].mark] = cycle;
+          mark_time[b[d].mark] = $realtime;
+        end
+      end else begin
+        b[d] = '0;
+      end
+      if (b[d].valid)
+        held_data[d] = b[d].data;
+      model.beat(d, cycle, b[d].valid, b[d].first, held_data[d]);
+    end
+    flit_a_valid = b[0].valid;
+    flit_a_first = b[0].first;
+    flit_a_data = held_data[0];
+    flit_b_valid = b[1].valid;
+    flit_b_first = b[1].first;
+    flit_b_data = held_data[1];
+  endfunction
+
+  // Outputs are sampled and inputs driven in the middle of each core cycle; cycle n runs
+  // from rising edge n to n + 1, and a beat driven in cycle n is registered at edge n + 1.
+  always @(negedge core_tick) begin
+    model.note_cycle(cycle, ts_count);
+    check_core_outputs();
+    drive_core_reset();
+    drive_beats();
+    report(model.process_events(cycle));
+    report(model.resolve_pending());
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_tick);
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge core_tick);
+    core_reset_request = 1;
+    repeat (length) @(posedge core_tick);
+    core_reset_request = 0;
+  endtask
+
+  task automatic wait_queues();
+    while (stim.beat_queue[0].size() > 0 || stim.beat_queue[1].size() > 0)
+      @(posedge core_tick);
+  endtask
+
+  task automatic drain();
+    int waited;
+    wait_queues();
+    waited = 0;
+    while (!model.idle() || model.pending.size() > 0) begin
+      @(posedge core_tick);
+      waited++;
+      if (waited > 60) begin
+        fail($sformatf("outputs still expected %0d cycles after the last beat: records %0d/%0d results %0d/%0d pending %0d",
+                       waited, model.records[0].size(), model.records[1].size(), model.results[0].size(),
+                       model.results[1].size(), model.pending.size()));
+        model.flush_outputs();
+        model.pending.delete();
+        break;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // APB MASTER
+  // Inputs change at the falling edge; outputs are sampled just before the rising edge.
+  logic [31:0] apb_last_data;
+  logic        apb_last_error;
+  int          apb_last_cycles;
+  longint      apb_start_cycle;
+  logic [47:0] apb_start_time;
+  logic [47:0] apb_end_time;
+  logic [31:0] apb_floor [2][16];
+
+  // With apb_chain set, an access ends in the setup phase of the next one, back to back
+  bit          apb_chain = 0;
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data);
+    if (!(apb_psel && !apb_penable))
+      @(negedge apb_tick);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    apb_start_cycle = cycle;
+    apb_start_time = ts_count;
+    apb_floor = model.counter_history[(cycle < 40 ? 0 : cycle - 40) % HISTORY];
+    @(negedge apb_tick);
+    apb_penable = 1;
+    apb_last_cycles = 0;
+    forever begin
+      #(APB_PERIOD_NS / 2.0 - 0.05);
+      apb_last_cycles++;
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_last_cycles >= 64) begin
+        fail($sformatf("APB access to %h not answered in %0d cycles", address, apb_last_cycles));
+        break;
+      end
+      @(negedge apb_tick);
+    end
+    apb_last_data = apb_prdata;
+    apb_last_error = apb_pslverr;
+    apb_end_time = ts_count;
+    @(negedge apb_tick);
+    apb_psel = apb_chain;
+    apb_penable = 0;
+  endtask
+
+  // care selects the read data bits that are checked
+  task automatic apb_check(bit write, logic [11:0] address, logic [31:0] write_data, bit error,
+                           logic [31:0] data, logic [31:0] care, int limit, string what);
+    apb_access(write, address, write_data);
+    if (apb_last_cycles > limit)
+      fail($sformatf("%s: answered after %0d access cycles, limit %0d", what, apb_last_cycles, limit));
+    if (apb_last_error !== error)
+      fail($sformatf("%s: pslverr %b, expected %b", what, apb_last_error, error));
+    if (!write && ((apb_last_data ^ data) & care) != 0)
+      fail($sformatf("%s: read %h, expected %h", what, apb_last_data, data));
+  endtask
+
+  function automatic logic [11:0] counter_address(int d, int n);
+    return 12'(d ? 12'h200 : 12'h100) + 12'(4 * n);
+  endfunction
+
+  task automatic check_counters(string what);
+    for (int d = 0; d < 2; d++)
+      for (int n = 0; n < 16; n++) begin
+        apb_chain = d < 1 || n < 15;
+        apb_check(0, counter_address(d, n), 0, 0, model.counter[d][n], '1, CORE_ACCESS_LIMIT,
+                  $sformatf("%s: counter %s of direction %s", what, counter_name(n), d ? "B" : "A"));
+      end
+    apb_chain = 0;
+  endtask
+
+  // A read during traffic returns the count of some cycle of the access. The design counts
+  // an event a few cycles after the model does, so the lower bound is taken 40 cycles back.
+  task automatic read_counter_in_traffic(int d, int n);
+    logic [31:0] low;
+    apb_access(0, counter_address(d, n), 0);
+    low = apb_floor[d][n];
+    if (apb_last_error || apb_last_cycles > CORE_ACCESS_LIMIT)
+      fail($sformatf("counter %s read during traffic: pslverr %b after %0d cycles", counter_name(n),
+                     apb_last_error, apb_last_cycles));
+    else if (apb_last_data < low || apb_last_data > model.counter[d][n])
+      fail($sformatf("counter %s of direction %0d read %0d during traffic, expected %0d to %0d", counter_name(n),
+                     d, apb_last_data, low, model.counter[d][n]));
+  endtask
+
+  // TIME_LOW, then TIME_HIGH, against the time base lagged by 1 to 4 periods
+  task automatic check_time(string what);
+    logic [47:0] low_bound;
+    logic [47:0] high_bound;
+    logic [31:0] time_low;
+    logic [47:0] value;
+    apb_check(0, TIME_LOW_ADDRESS, 0, 0, 0, 0, CORE_ACCESS_LIMIT, {what, ": TIME_LOW"});
+    time_low = apb_last_data;
+    low_bound = apb_start_time;
+    high_bound = apb_end_time;
+    apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 0, 0, 1, {what, ": TIME_HIGH"});
+    value = {apb_last_data[15:0], time_low};
+    if (difference48(high_bound, value) < 1 || difference48(low_bound, value) > 4)
+      fail($sformatf("%s: timestamp %h outside ts count %h..%h lagged by 1 to 4", what, value, low_bound,
+                     high_bound));
+  endtask
+
+  // APB RESET
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_power_up = 1;
+
+  initial begin : apb_reset_monitor
+    forever begin
+      @(negedge apb_tick);
+      #(APB_PERIOD_NS / 2.0 - 0.05);
+      if (!apb_power_up && apb_low_edges >= 4 && apb_high_edges < 3 && apb_pready !== 1'b0)
+        fail("apb_pready not low during APB reset");
+      if (!apb_rst_n) begin
+        if (apb_high_edges > 0)
+          apb_low_edges = 0;
+        apb_high_edges = 0;
+        apb_low_edges++;
+      end else if (apb_high_edges < 1000) begin
+        apb_high_edges++;
+      end
+    end
+  end
+
+  // Returns in the cycle after the third edge that samples apb_rst_n high
+  task automatic apb_reset(int length);
+    @(negedge apb_tick);
+    apb_rst_n = 0;
+    repeat (length) @(negedge apb_tick);
+    apb_rst_n = 1;
+    repeat (3) @(posedge apb_tick);
+    apb_power_up = 0;
+  endtask
+
+  // START
+  task automatic start();
+    logic [47:0] ts_start;
+    ts_start = test_name == "apb" ? 48'h0012_FFFF_FF00 : stim.random64() & 48'h00FF_FFFF_FFFF;
+    void'($value$plusargs("ts_start=%h", ts_start));
+    ts_count = ts_start;
+    ts_gray = gray(ts_start);
+    for (int d = 0; d < 2; d++) begin
+      held_data[d] = '0;
+      last_record[d] = '0;
+    end
+    foreach (mark_cycle[i])
+      mark_cycle[i] = -1;
+
+    fork
+      apb_reset(10);
+      begin
+        repeat (12) @(posedge core_tick);
+        core_reset_request = 0;
+      end
+    join
+    wait_cycles(4);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    wait_cycles(40);
+    check_counters("end of run");
+    if (model.records[0].size() != 0 || model.records[1].size() != 0 || model.pending.size() != 0)
+      fail("expected outputs left over at the end");
+    if (flip_row >= 0 && model.ambiguous_parity != 0)
+      fail($sformatf("%0d table parity cases were hidden by a possible write buffer hit; the test must avoid them",
+                     model.ambiguous_parity));
+    $display("run %s: %0d cycles, %0d flits A, %0d flits B, %0d results, %0d latencies unchecked after reset",
+             test_name, cycle, model.flit_count[0], model.flit_count[1], model.results_seen, model.latency_unchecked);
+    for (int d = 0; d < 2; d++) begin
+      string line;
+      line = $sformatf("counters %s:", d ? "B" : "A");
+      for (int n = 0; n < 16; n++)
+        line = {line, $sformatf(" %s=%0d", counter_name(n), model.counter[d][n])};
+      $display("%s", line);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint first_beat;
+    longint final_record;
+    int     worst;
+    int     missed_before;
+    int     expected_before;
+    real    cycles_per_flit;
+
+    stim.install_all();
+    drain();
+
+    stim.traffic(2000, 100, 4, 4, 0, 0, 0, 1);
+    stim.traffic(1000, 74, 4, 4, 0, 0, 0, 2);
+    stim.beat_queue[0].push_back('{valid: 0, first: 0, data: '0, mark: 8'd3});
+    while (mark_cycle[2] < 0)
+      @(posedge core_tick);
+    missed_before = model.results_missed;
+    expected_before = model.results_expected;
+    drain();
+
+    first_beat = mark_cycle[1];
+    final_record = 0;
+    worst = 0;
+    foreach (model.flits[i]) begin
+      tld_flit f;
+      f = model.flits[i];
+      if (f.beat0_cycle < first_beat || f.records == 0)
+        continue;
+      if (f.beat0_cycle < mark_cycle[2] && f.last_record_cycle > final_record)
+        final_record = f.last_record_cycle;
+      if (!f.contended && f.last_record_cycle - f.cycle0 > worst)
+        worst = int'(f.last_record_cycle - f.cycle0);
+    end
+    cycles_per_flit = real'(final_record - first_beat + 1) / 2000.0;
+    $display("FIGURE cycles_per_flit %.4f", cycles_per_flit);
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE latency_drops %0d", model.results_missed - missed_before);
+    $display("FIGURE occupancy_start_ns %0d", longint'(mark_time[2]));
+    $display("FIGURE occupancy_end_ns %0d", longint'(mark_time[3]));
+    $display("workload: %0d results in the 74%% phase", model.results_expected - expected_before);
+    if (cycles_per_flit > 4.02)
+      fail($sformatf("cycles per flit %.4f above 4.02", cycles_per_flit));
+    if (worst > 14)
+      fail($sformatf("latency %0d cycles above 14", worst));
+    if (model.results_missed != missed_before)
+      fail("latency results dropped at 74% occupancy");
+    for (int d = 0; d < 2; d++)
+      if (model.counter[d][STRAY] != 0 || model.counter[d][DUPLICATES] != 0 || model.counter[d][UNRESOLVED] != 0)
+        fail($sformatf("workload traffic on direction %0d made %0d stray, %0d duplicate and %0d unresolved headers", d,
+                       model.counter[d][STRAY], model.counter[d][DUPLICATES], model.counter[d][UNRESOLVED]));
+  endtask
+
+  // REVIEW FINDINGS
+  task automatic review_r1();
+    logic [63:0] address [2][4];
+    foreach (address[d, i])
+      address[d][i] = stim.random64();
+
+    // install in N, lookups in N+1 and N+2, back to back
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(5, 2, address[d][0]));
+      stim.headers[d].push_back(stim.install(9, 0, address[d][1]));
+      stim.headers[d].push_back(stim.lookup(4, 1));
+      stim.headers[d].push_back(stim.install(20, 3, address[d][2]));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(5, 2));
+      stim.headers[d].push_back(stim.install(5, 2, address[d][3]));
+      stim.headers[d].push_back(stim.lookup(5, 2));
+      stim.headers[d].push_back(stim.lookup(9, 0));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(5, 2));
+      stim.headers[d].push_back(stim.lookup(9, 0));
+      stim.headers[d].push_back(stim.lookup(20, 3));
+      stim.headers[d].push_back(stim.install(21, 1, stim.random64()));
+      stim.send(d);
+    end
+    stim.align();
+
+    // four installs to one bank, then lookups
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(6, 0, stim.random64()));
+      stim.headers[d].push_back(stim.install(8, 1, stim.random64()));
+      stim.headers[d].push_back(stim.install(10, 2, stim.random64()));
+      stim.headers[d].push_back(stim.install(12, 3, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(12, 3));
+      stim.headers[d].push_back(stim.lookup(6, 0));
+      stim.headers[d].push_back(stim.lookup(10, 2));
+      stim.headers[d].push_back(stim.lookup(8, 1));
+      stim.send(d);
+      for (int i = 0; i < 4; i++)
+        stim.headers[d].push_back(stim.install(9, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(9, 1));
+      stim.headers[d].push_back(stim.install(7, 2, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(7, 2));
+      stim.headers[d].push_back(stim.lookup(9, 1));
+      stim.send(d);
+    end
+    stim.align();
+
+    // last header of N installs, first header of N+1 looks up
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(40, 0, stim.random64()));
+      stim.headers[d].push_back(stim.install(41, 0, stim.random64()));
+      stim.headers[d].push_back(stim.install(42, 0, stim.random64()));
+      stim.headers[d].push_back(stim.install(33, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(33, 1));
+      stim.headers[d].push_back(stim.lookup(40, 0));
+      stim.send(d);
+    end
+    stim.align();
+    drain();
+  endtask
+
+  task automatic review_r2();
+    wait_cycles(80);
+    for (int d = 0; d < 2; d++) begin
+      stim.fixed_slots = '{1, 2, 3, 5};
+      stim.headers[d].push_back(stim.install(11, 3, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(11, 3));
+      stim.headers[d].push_back(stim.response(8'hA0 + d));
+      stim.headers[d].push_back(stim.lookup(9, 1));
+      stim.send(d);
+    end
+    drain();
+    wait_cycles(80);
+    stim.fixed_slots = '{1, 2, 3, 4};
+    stim.headers[1].push_back(stim.lookup(11, 3));
+    stim.headers[1].push_back(stim.install(13, 0, stim.random64()));
+    stim.headers[1].push_back(stim.lookup(13, 0));
+    stim.headers[1].push_back(stim.reserved_kind(3));
+    stim.send(1);
+    drain();
+  endtask
+
+  task automatic review_r5();
+    for (int i = 0; i < 4; i++) begin
+      stim.headers[0].push_back(stim.request(i, 8'h60 + i, 1, 0, stim.random64()));
+      stim.headers[1].push_back(stim.request(i, 8'h70 + i, 0, 0, stim.random64()));
+    end
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      stim.headers[0].push_back(stim.response(8'h70 + i));
+      stim.headers[1].push_back(stim.response(8'h60 + i));
+    end
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+  endtask
+
+  task automatic review_r6();
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(2, 0, stim.random64()));
+      stim.headers[d].push_back(stim.install(4, 1, stim.random64()));
+      stim.headers[d].push_back(stim.install(6, 2, stim.random64()));
+      stim.headers[d].push_back(stim.install(8, 3, stim.random64()));
+      stim.send(d);
+    end
+    stim.align();
+    drain();
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.lookup(2, 0));
+      stim.headers[d].push_back(stim.lookup(4, 1));
+      stim.headers[d].push_back(stim.lookup(6, 2));
+      stim.headers[d].push_back(stim.lookup(8, 3));
+      stim.send(d);
+      for (int k = 0; k < 6; k++) begin
+        stim.headers[d].push_back(stim.install(30 + k, k % 4, stim.random64()));
+        stim.headers[d].push_back(stim.lookup(2, 0));
+        stim.headers[d].push_back(stim.lookup(5, 2));
+        stim.headers[d].push_back(stim.install(50 + k, 1, stim.random64()));
+        stim.send(d);
+      end
+    end
+    stim.align();
+    drain();
+
+    // a lone contended flit after an idle gap, on each direction
+    for (int d = 0; d < 2; d++) begin
+      wait_cycles(80);
+      stim.headers[d].push_back(stim.lookup(8, 3));
+      stim.headers[d].push_back(stim.lookup(6, 2));
+      stim.headers[d].push_back(stim.lookup(4, 1));
+      stim.headers[d].push_back(stim.lookup(2, 0));
+      stim.send(d);
+      drain();
+    end
+  endtask
+
+  task automatic review_r4_idle();
+    wait_cycles(400);
+    stim.headers[0].push_back(stim.request(17, 8'h44, 0, 1, stim.random64()));
+    stim.send(0);
+    wait_cycles(200);
+    stim.headers[1].push_back(stim.response(8'h44));
+    stim.send(1);
+    drain();
+  endtask
+
+  task automatic review_r3_r4_reset();
+    stim.headers[0].push_back(stim.install(18, 2, stim.random64(), 8'h33));
+    stim.headers[1].push_back(stim.install(18, 2, stim.random64(), 8'h34));
+    stim.send(0);
+    stim.send(1);
+    drain();
+    check_counters("before core reset");
+    wait_cycles(60);
+
+    // reset with the link idle; the flit registered at the release edge carries a request
+    core_reset(10);
+    wait_cycles(2);
+    stim.headers[0].push_back(stim.request(19, 8'h45, 1, 2, stim.random64()));
+    stim.headers[0].push_back(stim.lookup(18, 2));
+    stim.send(0);
+    drain();
+    if (model.flit_count[0] == 0 || model.flits[model.flits.size() - 1].beat0_cycle != reset_release_cycle + 2)
+      fail("flit at the release edge was not decoded");
+
+    // responses to the pre-reset requests are stray, the post-reset one gives a result
+    wait_cycles(100);
+    stim.headers[1].push_back(stim.response(8'h33));
+    stim.headers[1].push_back(stim.response(8'h45));
+    stim.headers[0].push_back(stim.response(8'h34));
+    stim.send(1);
+    stim.send(0);
+    drain();
+  endtask
+
+  task automatic review_r8();
+    wait_cycles(100);
+    for (int i = 0; i < 3; i++)
+      stim.headers[0].push_back(stim.random_slot());
+    stim.send(0, 4'd6);
+    drain();
+    wait_cycles(100);
+    stim.headers[1].push_back(stim.reserved_kind(0));
+    stim.send(1);
+    drain();
+    wait_cycles(100);
+    for (int i = 0; i < 5; i++)
+      stim.headers[1].push_back(stim.install(i, 0, stim.random64()));
+    stim.send(1);
+    drain();
+    for (int d = 0; d < 2; d++) begin
+      wait_cycles(100);
+      stim.headers[d].push_back(stim.lookup(63, 3));
+      stim.send(d);
+      drain();
+    end
+  endtask
+
+  task automatic test_review();
+    review_r1();
+    review_r2();
+    review_r5();
+    review_r6();
+    review_r4_idle();
+    review_r3_r4_reset();
+    review_r8();
+  endtask
+
+  // BANK CONTENTION
+  task automatic test_contention();
+    stim.install_all();
+    stim.align();
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.lookup(2, 0));
+      stim.headers[d].push_back(stim.lookup(4, 0));
+      stim.headers[d].push_back(stim.install(1, 0, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(6, 0));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(2, 1));
+      stim.headers[d].push_back(stim.lookup(3, 1));
+      stim.headers[d].push_back(stim.lookup(4, 1));
+      stim.headers[d].push_back(stim.lookup(5, 1));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(7, 1));
+      stim.headers[d].push_back(stim.lookup(9, 2));
+      stim.headers[d].push_back(stim.lookup(11, 3));
+      stim.headers[d].push_back(stim.lookup(13, 0));
+      stim.send(d);
+    end
+    stim.align();
+    for (int k = 0; k < 40; k++)
+      for (int d = 0; d < 2; d++)
+        stim.generated_flit(d, 4, 0, (k + d) % 2);
+    stim.align();
+    stim.traffic(200, 100, 4, 4, 0, 0, 40);
+    for (int k = 0; k < 30; k++) begin
+      for (int d = 0; d < 2; d++) begin
+        stim.generated_flit(d, 4, 0, stim.random_below(2));
+        stim.generated_flit(d, 4);
+        stim.idle(d, stim.random_below(12));
+      end
+      stim.align(stim.random_below(7) - 3);
+    end
+    stim.traffic(100, 80, 3, 4, 0, 0, 30);
+    drain();
+  endtask
+
+  task automatic test_tags();
+    // stray responses
+    stim.headers[1].push_back(stim.response(8'h10));
+    stim.headers[0].push_back(stim.response(8'h11));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+
+    // duplicate replaces the older request
+    stim.headers[0].push_back(stim.request(1, 8'h20, 1, 0, stim.random64()));
+    stim.send(0);
+    stim.idle(0, 8);
+    stim.headers[0].push_back(stim.request(2, 8'h20, 0, 1, stim.random64()));
+    stim.send(0);
+    drain();
+    stim.headers[1].push_back(stim.response(8'h20));
+    stim.headers[1].push_back(stim.response(8'h20));
+    stim.send(1);
+    drain();
+
+    // request and response to one tag in one cycle, on each table
+    stim.headers[0].push_back(stim.request(3, 8'h30, 1, 0, stim.random64()));
+    stim.headers[1].push_back(stim.request(4, 8'h31, 1, 0, stim.random64()));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    stim.headers[0].push_back(stim.filler());
+    stim.headers[0].push_back(stim.request(5, 8'h30, 1, 1, stim.random64()));
+    stim.headers[0].push_back(stim.response(8'h31));
+    stim.headers[0].push_back(stim.filler());
+    stim.headers[1].push_back(stim.filler());
+    stim.headers[1].push_back(stim.response(8'h30));
+    stim.headers[1].push_back(stim.request(6, 8'h31, 1, 1, stim.random64()));
+    stim.headers[1].push_back(stim.filler());
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    stim.headers[1].push_back(stim.response(8'h30));
+    stim.headers[0].push_back(stim.response(8'h31));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+
+    // response one cycle before and one cycle after the request
+    stim.headers[0].push_back(stim.request(7, 8'h32, 1, 2, stim.random64()));
+    stim.headers[0].push_back(stim.request(8, 8'h35, 1, 2, stim.random64()));
+    stim.send(0);
+    drain();
+    stim.headers[0].push_back(stim.filler());
+    stim.headers[0].push_back(stim.request(9, 8'h32, 1, 3, stim.random64()));
+    stim.headers[0].push_back(stim.request(10, 8'h35, 1, 3, stim.random64()));
+    stim.headers[0].push_back(stim.filler());
+    stim.headers[1].push_back(stim.response(8'h32));
+    stim.headers[1].push_back(stim.filler());
+    stim.headers[1].push_back(stim.filler());
+    stim.headers[1].push_back(stim.response(8'h35));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    stim.headers[1].push_back(stim.response(8'h32));
+    stim.headers[1].push_back(stim.response(8'h35));
+    stim.send(1);
+    drain();
+
+    // one tag in both tables, from both directions at once
+    stim.headers[0].push_back(stim.request(11, 8'h40, 1, 0, stim.random64()));
+    stim.headers[1].push_back(stim.request(12, 8'h40, 1, 0, stim.random64()));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    stim.headers[0].push_back(stim.response(8'h40));
+    stim.headers[1].push_back(stim.response(8'h40));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+
+    // volume with strays and duplicates mixed in
+    stim.traffic(250, 100, 1, 4, 15);
+    stim.traffic(100, 60, 0, 4, 10);
+    drain();
+  endtask
+
+  // FORMAT AND SEQUENCE ERRORS
+  task automatic test_errors();
+    // reserved flit types clear the cache
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(3, 1, stim.random64()));
+      stim.headers[d].push_back(stim.install(4, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(3, 1));
+      stim.send(d, 4'd2);
+      stim.headers[d].push_back(stim.lookup(3, 1));
+      stim.headers[d].push_back(stim.install(4, 1, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(4, 1));
+      stim.send(d);
+      stim.send(d, 4'd7);
+      for (int i = 0; i < 6; i++)
+        stim.headers[d].push_back(stim.random_slot());
+      stim.send(d, 4'd15);
+    end
+    stim.align();
+
+    // null flits carry no stim.headers, however many slots are marked
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(20, 0, stim.random64()));
+      stim.send(d);
+      for (int i = 0; i < 7; i++)
+        stim.headers[d].push_back(stim.random_slot());
+      stim.send(d, 4'd0);
+      stim.send(d, 4'd0);
+      stim.headers[d].push_back(stim.lookup(20, 0));
+      stim.send(d);
+    end
+    stim.align();
+
+    // reserved kinds
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.reserved_kind(0));
+      stim.headers[d].push_back(stim.install(21, 2, stim.random64()));
+      stim.headers[d].push_back(stim.reserved_kind(3));
+      stim.headers[d].push_back(stim.lookup(21, 2));
+      stim.send(d);
+      stim.headers[d].push_back(stim.reserved_kind(3));
+      stim.send(d);
+    end
+    stim.align();
+    drain();
+
+    // over-marked slot maps: four decoded, the rest dropped, the cache cleared after the four
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(22, 3, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(22, 3));
+      stim.headers[d].push_back(stim.install(23, 0, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(23, 0));
+      stim.headers[d].push_back(stim.request(24, 8'h50 + d, 1, 1, stim.random64()));
+      stim.headers[d].push_back(stim.install(25, 0, stim.random64()));
+      stim.headers[d].push_back(stim.request(26, 8'h52 + d, 1, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(22, 3));
+      stim.headers[d].push_back(stim.lookup(23, 0));
+      stim.headers[d].push_back(stim.lookup(25, 0));
+      stim.send(d);
+      for (int i = 0; i < 15; i++)
+        stim.headers[d].push_back(stim.install(i, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(3, 1));
+      stim.headers[d].push_back(stim.lookup(14, 1));
+      stim.send(d);
+    end
+    stim.align();
+    drain();
+    stim.headers[1].push_back(stim.response(8'h50));
+    stim.headers[1].push_back(stim.response(8'h52));
+    stim.headers[0].push_back(stim.response(8'h51));
+    stim.headers[0].push_back(stim.response(8'h53));
+    stim.send(0);
+    stim.send(1);
+    drain();
+
+    // sequence numbers: skip, repeat, wrap, after a framing error
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(30, 0, stim.random64()));
+      stim.send(d, 4'd1, 4, 2);
+      stim.send(d, 4'd0);
+      stim.send(d, 4'd0, 4, -1);
+      stim.tx_sequence[d] = 8'hFE;
+      stim.send(d, 4'd0);
+      stim.send(d, 4'd0);
+      stim.send(d, 4'd0);
+      stim.stray_beat(d);
+      stim.send(d, 4'd0, 4, 9);
+      stim.send(d, 4'd0);
+      stim.send(d, 4'd0, 4, 3);
+      stim.send(d, 4'd0);
+    end
+    stim.align();
+    drain();
+  endtask
+
+  // FRAMING ERRORS
+  task automatic test_framing();
+    for (int d = 0; d < 2; d++) begin
+      // beat with first low and no flit open
+      stim.headers[d].push_back(stim.install(7, 3, stim.random64()));
+      stim.send(d);
+      stim.stray_beat(d);
+      stim.headers[d].push_back(stim.lookup(7, 3));
+      stim.send(d);
+
+      // beat 0 while a flit is open: the new flit is decoded after the clear
+      stim.headers[d].push_back(stim.install(8, 0, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(9, 0, stim.random64()));
+      stim.send(d, 4'd1, 2);
+      stim.headers[d].push_back(stim.lookup(8, 0));
+      stim.headers[d].push_back(stim.install(8, 0, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(8, 0));
+      stim.send(d, 4'd1, 4, 17);
+
+      // valid low while a flit is open
+      stim.headers[d].push_back(stim.install(10, 1, stim.random64()));
+      stim.send(d);
+      stim.headers[d].push_back(stim.request(11, 8'h60 + d, 1, 1, stim.random64()));
+      stim.send(d, 4'd1, 3);
+      stim.idle(d, 1);
+      stim.headers[d].push_back(stim.lookup(10, 1));
+      stim.send(d);
+
+      // beats 0 and 1, a gap, beats 2 and 3: three framing errors
+      stim.headers[d].push_back(stim.install(12, 2, stim.random64()));
+      stim.send(d);
+      begin
+        beat_t tail [$];
+        tail.push_front(stim.beat_queue[d].pop_back());
+        tail.push_front(stim.beat_queue[d].pop_back());
+        stim.idle(d, 2);
+        foreach (tail[i])
+          stim.beat_queue[d].push_back(tail[i]);
+      end
+      stim.headers[d].push_back(stim.lookup(12, 2));
+      stim.send(d);
+
+      // beat 0 alone, then beat 0 again
+      stim.send(d, 4'd0, 1);
+      stim.headers[d].push_back(stim.request(13, 8'h62 + d, 1, 0, stim.random64()));
+      stim.send(d);
+
+      // gaps between whole flits are no error
+      stim.headers[d].push_back(stim.install(14, 0, stim.random64()));
+      stim.send(d);
+      stim.idle(d, 3);
+      stim.headers[d].push_back(stim.lookup(14, 0));
+      stim.send(d);
+      stim.idle(d, 1);
+      stim.send(d, 4'd0);
+    end
+    stim.align(2);
+    drain();
+
+    // the tags of dropped flits were never entered
+    stim.headers[1].push_back(stim.response(8'h60));
+    stim.headers[1].push_back(stim.response(8'h62));
+    stim.headers[0].push_back(stim.response(8'h61));
+    stim.headers[0].push_back(stim.response(8'h63));
+    stim.send(0);
+    stim.send(1);
+    drain();
+
+    // one direction breaks while the other carries traffic
+    stim.traffic(20);
+    for (int k = 0; k < 4; k++) begin
+      stim.generated_flit(0, 4);
+      stim.stray_beat(0);
+      stim.generated_flit(0, 4);
+      void'(stim.beat_queue[0].pop_back());
+      stim.generated_flit(0, 3);
+      stim.generated_flit(1, 4);
+      stim.generated_flit(1, 4);
+      stim.generated_flit(1, 4);
+      stim.align();
+    end
+    stim.traffic(20);
+    drain();
+  endtask
+
+  // PARITY
+  task automatic test_parity();
+    int tag_even;
+    int tag_odd;
+    int stream_even;
+    int stream_odd;
+    int entry;
+    int other_entry;
+
+    if (flip_row < 0) begin
+      fail("the parity run needs +sram_flip_row");
+      return;
+    end
+    tag_even = 2 * flip_row;
+    tag_odd = 2 * flip_row + 1;
+    stream_even = (flip_row / 4) * 2;
+    stream_odd = stream_even + 1;
+    entry = flip_row % 4;
+    other_entry = entry ^ 1;
+
+    // cache: a read of the faulty row fails, a same-flit install is forwarded
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(stream_even, entry, stim.random64(), 8'(tag_even + 64)));
+      stim.headers[d].push_back(stim.install(stream_odd, entry, stim.random64(), 8'(tag_even + 66)));
+      stim.headers[d].push_back(stim.install(stream_even, other_entry, stim.random64(), 8'(tag_even + 68)));
+      stim.headers[d].push_back(stim.lookup(stream_even, entry, 8'(tag_even + 70)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(60, 0, stim.random64(), 8'(tag_even + 72)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(61, 0, stim.random64(), 8'(tag_even + 74)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(stream_even, entry, 8'(tag_even + 76)));
+      stim.headers[d].push_back(stim.lookup(stream_odd, entry, 8'(tag_even + 78)));
+      stim.headers[d].push_back(stim.lookup(stream_even, other_entry, 8'(tag_even + 80)));
+      stim.headers[d].push_back(stim.install(stream_even, entry, stim.random64(), 8'(tag_even + 82)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(62, 0, stim.random64(), 8'(tag_even + 84)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(stream_odd, entry, stim.random64(), 8'(tag_even + 86)));
+      stim.headers[d].push_back(stim.lookup(stream_odd, entry, 8'(tag_even + 88)));
+      stim.headers[d].push_back(stim.lookup(stream_even, entry, 8'(tag_even + 90)));
+      stim.send(d);
+      stim.send(d, 4'd3);
+      stim.headers[d].push_back(stim.lookup(stream_even, entry, 8'(tag_even + 92)));
+      stim.send(d);
+    end
+    stim.align();
+    drain();
+
+    // tag tables: each faulty entry is read after a later write to another tag of its table
+    stim.headers[0].push_back(stim.request(1, tag_even, 1, 0, stim.random64()));
+    stim.headers[0].push_back(stim.request(2, tag_odd, 1, 0, stim.random64()));
+    stim.headers[1].push_back(stim.request(3, tag_odd, 1, 0, stim.random64()));
+    stim.headers[1].push_back(stim.request(4, tag_even, 1, 0, stim.random64()));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    stim.headers[0].push_back(stim.request(5, 8'(tag_even + 128), 1, 1, stim.random64()));
+    stim.headers[1].push_back(stim.request(6, 8'(tag_even + 128), 1, 1, stim.random64()));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    stim.headers[1].push_back(stim.response(tag_even));
+    stim.headers[1].push_back(stim.response(8'(tag_even + 128)));
+    stim.headers[0].push_back(stim.response(tag_odd));
+    stim.headers[0].push_back(stim.response(8'(tag_even + 128)));
+    stim.send(0);
+    stim.send(1);
+    stim.align();
+    drain();
+    stim.headers[0].push_back(stim.request(7, 8'(tag_even + 130), 1, 1, stim.random64()));
+    stim.headers[1].push_back(stim.request(8, 8'(tag_even + 130), 1, 1, stim.random64()));
+    stim.send(0);
+    stim.send(1);
+    drain();
+    stim.headers[1].push_back(stim.response(tag_odd));
+    stim.headers[0].push_back(stim.response(tag_even));
+    stim.send(0);
+    stim.send(1);
+    stim.align(1);
+    drain();
+
+    // one faulty read after an idle gap, on each direction
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(stream_odd, entry, stim.random64(), 8'(tag_even + 94)));
+      stim.send(d);
+      stim.headers[d].push_back(stim.install(60, 1, stim.random64(), 8'(tag_even + 96)));
+      stim.send(d);
+      drain();
+      wait_cycles(100);
+      stim.headers[d].push_back(stim.lookup(stream_odd, entry, 8'(tag_even + 98)));
+      stim.send(d);
+      drain();
+    end
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    logic [31:0] flits_before;
+
+    // core reset in mid-traffic, beats flowing through it
+    stim.install_all();
+    stim.traffic(60, 100, 1, 4, 5);
+    wait_cycles(200);
+    core_reset(12);
+    wait_queues();
+    drain();
+    stim.traffic(30, 100, 1, 4, 5);
+    drain();
+
+    // beat 0 registered one edge before the release is dropped with its flit, uncounted
+    check_counters("after mid-traffic core reset");
+    core_reset(9);
+    wait_cycles(1);
+    stim.headers[0].push_back(stim.install(1, 1, stim.random64()));
+    stim.send(0);
+    stim.idle(0, 1);
+    stim.headers[0].push_back(stim.lookup(1, 1));
+    stim.send(0);
+    drain();
+
+    // beat 0 registered at the release edge is decoded, on both directions
+    core_reset(8);
+    wait_cycles(2);
+    stim.headers[0].push_back(stim.install(2, 2, stim.random64(), 8'h21));
+    stim.headers[1].push_back(stim.install(2, 2, stim.random64(), 8'h22));
+    stim.send(0);
+    stim.send(1);
+    stim.headers[0].push_back(stim.lookup(2, 2));
+    stim.headers[1].push_back(stim.response(8'h21));
+    stim.headers[1].push_back(stim.lookup(2, 2));
+    stim.send(0);
+    stim.send(1);
+    drain();
+    if (model.counter[0][FLITS] != 2 || model.counter[1][FLITS] != 2)
+      fail("flits at the release edge were not both decoded");
+
+    // APB accesses to core registers while the core is in reset
+    fork
+      core_reset(900);
+      begin
+        wait_cycles(80);
+        apb_check(0, STATUS_ADDRESS, 0, 0, 1, 1, 1, "STATUS in core reset");
+        apb_check(0, counter_address(0, FLITS), 0, 1, 0, '1, CORE_ACCESS_LIMIT, "counter in core reset");
+        apb_check(0, counter_address(1, RESULTS), 0, 1, 0, '1, CORE_ACCESS_LIMIT, "counter in core reset");
+        apb_check(0, TIME_LOW_ADDRESS, 0, 1, 0, '1, CORE_ACCESS_LIMIT, "TIME_LOW in core reset");
+        apb_check(1, COMMAND_ADDRESS, 1, 1, 0, 0, CORE_ACCESS_LIMIT, "COMMAND in core reset");
+      end
+    join
+    wait_cycles(80);
+    apb_check(0, STATUS_ADDRESS, 0, 0, 0, 1, 1, "STATUS after core reset");
+    stim.headers[0].push_back(stim.request(3, 8'h23, 1, 0, stim.random64()));
+    stim.send(0);
+    drain();
+
+    // core reset during a core register access: either outcome
+    flits_before = model.counter[0][FLITS];
+    fork
+      apb_access(0, counter_address(0, FLITS), 0);
+      begin
+        repeat (3) @(posedge apb_tick);
+        core_reset(10);
+      end
+    join
+    if (apb_last_cycles > CORE_ACCESS_LIMIT)
+      fail($sformatf("access across a core reset answered after %0d cycles", apb_last_cycles));
+    if (apb_last_error ? apb_last_data != 0 : (apb_last_data != flits_before && apb_last_data != 0))
+      fail($sformatf("access across a core reset: pslverr %b data %h", apb_last_error, apb_last_data));
+    wait_cycles(100);
+
+    // the same at each phase of the handshake, for a read and for a COMMAND write
+    for (int k = 0; k < 12; k++) begin
+      stim.traffic(2);
+      drain();
+      flits_before = model.counter[1][FLITS];
+      fork
+        apb_access(k % 2, k % 2 ? COMMAND_ADDRESS : counter_address(1, FLITS), 32'h1);
+        begin
+          repeat (k / 2) @(posedge apb_tick);
+          core_reset(8);
+        end
+      join
+      if (apb_last_cycles > CORE_ACCESS_LIMIT ||
+          (!(k % 2) && (apb_last_error ? apb_last_data != 0 : (apb_last_data != flits_before && apb_last_data != 0))))
+        fail($sformatf("access across a core reset: pslverr %b data %h after %0d cycles", apb_last_error,
+                       apb_last_data, apb_last_cycles));
+      wait_cycles(30);
+    end
+
+    // APB reset during an access, with core traffic running
+    stim.install_all();
+    stim.traffic(120, 100, 1, 4);
+    wait_cycles(40);
+    fork
+      begin
+        @(negedge apb_tick);
+        apb_psel = 1;
+        apb_pwrite = 0;
+        apb_paddr = counter_address(1, HEADERS);
+        @(negedge apb_tick);
+        apb_penable = 1;
+        apb_rst_n = 0;
+        repeat (9) @(negedge apb_tick);
+        apb_psel = 0;
+        apb_penable = 0;
+        repeat (3) @(negedge apb_tick);
+        apb_rst_n = 1;
+        repeat (3) @(posedge apb_tick);
+        apb_check(0, counter_address(0, FLITS), 0, 0, 0, 0, CORE_ACCESS_LIMIT, "first access after APB reset");
+        check_time("after APB reset");
+        apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, '1, 1, "ID after APB reset");
+      end
+    join
+    drain();
+    check_counters("after APB reset");
+    wait_cycles(20);
+
+    // APB reset alone, then the first allowed access to the core
+    apb_reset(8);
+    apb_check(0, TIME_LOW_ADDRESS, 0, 0, 0, 0, CORE_ACCESS_LIMIT, "TIME_LOW first after APB reset");
+    apb_reset(8);
+    apb_check(0, counter_address(1, FLITS), 0, 0, model.counter[1][FLITS], '1, CORE_ACCESS_LIMIT,
+              "counter first after APB reset");
+    stim.traffic(10);
+    drain();
+  endtask
+
+  // APB REGISTERS
+  task automatic test_apb();
+    logic [11:0] unmapped [$];
+
+    apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, '1, 1, "ID");
+    apb_check(0, 12'h003, 0, 0, ID_VALUE, '1, 1, "ID at byte address 3");
+    apb_check(0, STATUS_ADDRESS, 0, 0, 0, 1, 1, "STATUS");
+    apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 0, 0, 1, "TIME_HIGH before TIME_LOW");
+
+    // TIME_HIGH keeps the capture of the last TIME_LOW read across other core accesses and
+    // across a carry into bit 32; reads near the carry must give one consistent time.
+    check_time("first");
+    if (ts_count >= 48'h0012_FFFF_FFC0)
+      fail("bench: the time base passed the carry into bit 32 too early");
+    begin
+      logic [15:0] captured;
+      captured = apb_last_data[15:0];
+      while (ts_count < 48'h0013_0000_0010) begin
+        apb_check(0, counter_address(1, FLITS), 0, 0, 0, 0, CORE_ACCESS_LIMIT, "counter read before the carry");
+        apb_check(1, COMMAND_ADDRESS, 32'h0, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND write of 0");
+      end
+      apb_check(0, TIME_HIGH_ADDRESS, 0, 0, {16'd0, captured}, 32'h0000_FFFF, 1, "TIME_HIGH held over the carry");
+
+      // a TIME_LOW read that fails in core reset has no effect on TIME_HIGH
+      fork
+        core_reset(300);
+        begin
+          wait_cycles(60);
+          apb_check(0, TIME_LOW_ADDRESS, 0, 1, 0, '1, CORE_ACCESS_LIMIT, "TIME_LOW in core reset");
+          apb_check(0, TIME_HIGH_ADDRESS, 0, 0, {16'd0, captured}, 32'h0000_FFFF, 1,
+                    "TIME_HIGH after a failed TIME_LOW read");
+        end
+      join
+      wait_cycles(20);
+
+      // a core reset during a TIME_LOW read, at each phase of the handshake: a failed read
+      // leaves TIME_HIGH alone, a completed one captures a consistent time
+      for (int k = 1; k <= 6; k++) begin
+        logic [47:0] low_bound;
+        logic [47:0] high_bound;
+        logic [31:0] time_low;
+        bit          error;
+        fork
+          apb_access(0, TIME_LOW_ADDRESS, 0);
+          begin
+            repeat (k) @(posedge apb_tick);
+            core_reset(10);
+          end
+        join
+        error = apb_last_error;
+        time_low = apb_last_data;
+        low_bound = apb_start_time;
+        high_bound = apb_end_time;
+        if (apb_last_cycles > CORE_ACCESS_LIMIT || (error && time_low != 0))
+          fail($sformatf("TIME_LOW across a core reset: pslverr %b data %h after %0d cycles", error, time_low,
+                         apb_last_cycles));
+        apb_check(0, TIME_HIGH_ADDRESS, 0, 0, {16'd0, captured}, error ? 32'h0000_FFFF : 32'h0, 1,
+                  "TIME_HIGH after a TIME_LOW read across a core reset");
+        if (!error) begin
+          logic [47:0] value;
+          value = {apb_last_data[15:0], time_low};
+          captured = apb_last_data[15:0];
+          if (difference48(high_bound, value) < 1 || difference48(low_bound, value) > 4)
+            fail($sformatf("TIME_LOW across a core reset: timestamp %h outside ts count %h..%h lagged by 1 to 4",
+                           value, low_bound, high_bound));
+        end
+        wait_cycles(30);
+      end
+    end
+    while (ts_count < 48'h0013_0000_0100)
+      check_time("near the carry");
+    apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 32'h0000_0013, 32'h0000_FFFF, 1, "TIME_HIGH after the carry");
+
+    // counters during traffic, then exact
+    stim.install_all();
+    stim.traffic(150, 90, 0, 4, 10, 5);
+    fork
+      begin
+        int k;
+        k = 0;
+        while (stim.beat_queue[0].size() > 0) begin
+          read_counter_in_traffic(k % 2, (k * 7) % 16);
+          k++;
+        end
+      end
+    join
+    drain();
+    check_counters("after traffic");
+
+    // COMMAND
+    apb_check(1, COMMAND_ADDRESS, 32'hFFFF_FFFE, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND with bit 0 low");
+    apb_check(0, COMMAND_ADDRESS, 0, 1, 0, '1, CORE_ACCESS_LIMIT, "COMMAND read");
+    apb_check(0, counter_address(0, FLITS), 0, 0, model.counter[0][FLITS], '1, CORE_ACCESS_LIMIT,
+              "FLITS after COMMAND with bit 0 low");
+    apb_check(1, COMMAND_ADDRESS, 1, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND clear");
+    model.clear_counters();
+    check_counters("after COMMAND clear");
+
+    // registers that reject an access
+    unmapped = '{12'h00C, 12'h018, 12'h020, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'h300, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_check(0, unmapped[i], 0, 1, 0, '1, CORE_ACCESS_LIMIT, $sformatf("read of unmapped %h", unmapped[i]));
+      apb_check(1, unmapped[i], 32'h1, 1, 0, 0, CORE_ACCESS_LIMIT, $sformatf("write of unmapped %h", unmapped[i]));
+    end
+    apb_check(1, ID_ADDRESS, 32'h1, 1, 0, 0, CORE_ACCESS_LIMIT, "write of ID");
+    apb_check(1, STATUS_ADDRESS, 32'h1, 1, 0, 0, CORE_ACCESS_LIMIT, "write of STATUS");
+    apb_check(1, TIME_LOW_ADDRESS, 32'h1, 1, 0, 0, CORE_ACCESS_LIMIT, "write of TIME_LOW");
+    apb_check(1, TIME_HIGH_ADDRESS, 32'h1, 1, 0, 0, CORE_ACCESS_LIMIT, "write of TIME_HIGH");
+    apb_check(1, counter_address(0, FLITS), 32'h5, 1, 0, 0, CORE_ACCESS_LIMIT, "write of a counter A");
+    apb_check(1, counter_address(1, RESULTS), 32'h5, 1, 0, 0, CORE_ACCESS_LIMIT, "write of a counter B");
+    apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, '1, 1, "ID after write");
+
+    check_time("second");
+
+    // back to back: TIME_LOW, a counter, TIME_HIGH, COMMAND, ID, TIME_HIGH
+    apb_chain = 1;
+    apb_check(0, TIME_LOW_ADDRESS, 0, 0, 0, 0, CORE_ACCESS_LIMIT, "TIME_LOW back to back");
+    apb_check(0, counter_address(0, FLITS), 0, 0, model.counter[0][FLITS], '1, CORE_ACCESS_LIMIT,
+              "FLITS back to back");
+    apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 32'h0000_0013, 32'h0000_FFFF, 1, "TIME_HIGH back to back");
+    apb_check(1, COMMAND_ADDRESS, 32'h0, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND back to back");
+    apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, '1, 1, "ID back to back");
+    apb_chain = 0;
+    apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 32'h0000_0013, 32'h0000_FFFF, 1, "TIME_HIGH after back to back");
+    check_time("third");
+
+    stim.traffic(40, 100, 0, 4, 10);
+    drain();
+
+    // a core reset loses only the core side of the capture
+    check_time("before core reset");
+    begin
+      logic [15:0] captured;
+      captured = apb_last_data[15:0];
+      core_reset(10);
+      wait_cycles(40);
+      apb_check(0, counter_address(0, FLITS), 0, 0, 0, '1, CORE_ACCESS_LIMIT, "FLITS after core reset");
+      apb_check(1, COMMAND_ADDRESS, 32'h0, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND write of 0 after core reset");
+      apb_check(0, TIME_HIGH_ADDRESS, 0, 0, {16'd0, captured}, 32'h0000_FFFF, 1, "TIME_HIGH after core reset");
+    end
+    stim.traffic(10);
+    drain();
+    check_counters("before scan mode");
+
+    check_clock_selection();
+    fork
+      apb_reset(8);
+      core_reset(10);
+    join
+    wait_cycles(4);
+    apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, '1, 1, "ID in scan mode");
+    apb_check(0, STATUS_ADDRESS, 0, 0, 0, 1, 1, "STATUS in scan mode");
+    check_time("scan mode");
+    stim.traffic(30, 100, 0, 4, 10);
+    drain();
+  endtask
+
+  // With scan_mode high every domain runs on scan_clk alone. While scan_clk is held low and
+  // the functional clocks run, a full APB access and a flit on each direction must not move
+  // any output, since every output is launched by its domain's clock.
+  task automatic check_clock_selection();
+    logic [255:0] record_a;
+    logic [255:0] record_b;
+    logic [127:0] latency;
+    logic [31:0]  read_data;
+    logic [3:0]   flags;
+
+    functional_clocks = 0;
+    scan_clock_on = 0;
+    #50;
+    scan_mode = 1;
+    #20;
+    functional_clocks = 1;
+    #20;
+    record_a = rec_a_data;
+    record_b = rec_b_data;
+    latency = lat_data;
+    read_data = apb_prdata;
+    flags = {apb_pready, apb_pslverr, rec_a_valid | rec_b_valid, lat_valid};
+
+    apb_paddr = ID_ADDRESS;
+    apb_pwrite = 0;
+    apb_psel = 1;
+    for (int b = 0; b < 12; b++) begin
+      flit_a_valid = b < 4;
+      flit_b_valid = b < 4;
+      flit_a_first = b == 0;
+      flit_b_first = b == 0;
+      flit_a_data = {16{stim.random64()}} | 512'h1;
+      flit_b_data = {16{stim.random64()}} | 512'h1;
+      #(core_period_ns);
+      if (b == 1)
+        apb_penable = 1;
+      if (rec_a_data !== record_a || rec_b_data !== record_b || lat_data !== latency || apb_prdata !== read_data ||
+          {apb_pready, apb_pslverr, rec_a_valid | rec_b_valid, lat_valid} !== flags)
+        fail("an output moved in scan mode while scan_clk was stopped");
+    end
+    #100;
+    if (apb_pready !== flags[3] || apb_prdata !== read_data)
+      fail("the APB domain answered in scan mode while scan_clk was stopped");
+    apb_psel = 0;
+    apb_penable = 0;
+    flit_a_valid = 0;
+    flit_b_valid = 0;
+    flit_a_first = 0;
+    flit_b_first = 0;
+    #20;
+    scan_clock_on = 1;
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // Each counterexample of the protocol models becomes one case here, next to the pipeline
+  // corner cases that the models were built to explore.
+  task automatic test_model_cases();
+    // a request and a response to one tag meet in one cycle, at every skew of the directions
+    for (int offset = -3; offset <= 3; offset++)
+      for (int j = 0; j < 4; j++) begin
+        int i;
+        int tag;
+        int requester;
+        requester = offset >= 0 ? 0 : 1;
+        i = j + (offset >= 0 ? offset : -offset);
+        if (i > 3)
+          continue;
+        tag = 8'h80 + 4 * (offset + 3) + j;
+        stim.headers[requester].push_back(stim.request(1, tag, 1, 0, stim.random64()));
+        stim.send(requester);
+        drain();
+        for (int k = 0; k < 4; k++) begin
+          stim.headers[requester].push_back(k == i ? stim.request(2, tag, 1, 1, stim.random64()) : stim.filler());
+          stim.headers[1 - requester].push_back(k == j ? stim.response(tag) : stim.filler());
+        end
+        stim.align(offset);
+        stim.send(0);
+        stim.send(1);
+        drain();
+        stim.headers[1 - requester].push_back(stim.response(tag));
+        stim.send(1 - requester);
+        drain();
+      end
+
+    // install at header i of flit N, lookup of that entry at header j of flit N+1
+    for (int r = 0; r < 4; r++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 0; i < 4; i++)
+          stim.headers[d].push_back(stim.install(2 * i + 8 * r + (r % 2), r, stim.random64()));
+        stim.send(d);
+        for (int j = 0; j < 4; j++)
+          stim.headers[d].push_back(stim.lookup(2 * ((j + r) % 4) + 8 * r + (r % 2), r));
+        stim.send(d);
+      end
+      stim.align();
+    end
+
+    // same-flit chains of installs and lookups of one entry
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.install(44, 1, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(44, 1));
+      stim.headers[d].push_back(stim.install(44, 1, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(44, 1));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(44, 1));
+      stim.headers[d].push_back(stim.install(44, 1, stim.random64()));
+      stim.headers[d].push_back(stim.install(44, 1, stim.random64()));
+      stim.headers[d].push_back(stim.lookup(44, 1));
+      stim.send(d);
+      stim.headers[d].push_back(stim.lookup(44, 1));
+      stim.send(d);
+    end
+    stim.align(1);
+    drain();
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      int occupancy;
+      occupancy = 60 + stim.random_below(41);
+      stim.traffic(150, occupancy, 0, 4, 5, 4, 10);
+      stim.align(stim.random_below(9) - 4);
+    end
+    fork
+      while (stim.beat_queue[0].size() > 0 || stim.beat_queue[1].size() > 0) begin
+        if (stim.chance(20))
+          check_time("during traffic");
+        else
+          read_counter_in_traffic(stim.random_below(2), stim.random_below(16));
+      end
+    join
+    drain();
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("sram_flip_row=%d", flip_row) || flip_row > 127)
+      flip_row = -1;
+    stim = new(seed);
+    model = new(flip_row);
+    start();
+
+    case (test_name)
+      "workload":    test_workload();
+      "review":      test_review();
+      "contention":  test_contention();
+      "tags":        test_tags();
+      "errors":      test_errors();
+      "framing":     test_framing();
+      "parity":      test_parity();
+      "resets":      test_resets();
+      "apb":         test_apb();
+      "model_cases": test_model_cases();
+      "random":      test_random();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
