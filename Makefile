@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 CONFIG  := signoff/toyon_tld.toml
 BUILD   := build
+PYTHON_EXE ?= python3
 
 export TMPDIR := /tmp
 
@@ -39,3 +40,12 @@ ci: mutants place-check early floorplan-check floorplan-check-faults
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
+
+# LAYOUT PICTURES
+# Cells coloured by unit, from a database's instance boxes
+runs/%.png: $(BUILD)/flow/%.odb scripts/dump_boxes.tcl scripts/layout_picture.py
+	ODB=$< BOXES=$(BUILD)/flow/$*.boxes openroad -exit -no_init -no_splash scripts/dump_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/flow/$*.boxes $@ 1400
+
+.PHONY: pictures
+pictures: runs/placed.png
