@@ -23,7 +23,7 @@ bench:
 
 .PHONY: mutants
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include model/model.mk
 include flow/flow.mk
@@ -36,6 +36,7 @@ early: $(BUILD)/flow/placed.odb
 
 .PHONY: ci
 ci: mutants place-check early floorplan-check floorplan-check-faults
+	@echo "ci: 5 passed, 0 failed"
 
 .PHONY: clean
 clean:

@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run of the physical flow that decided something. Slack is at
+the SS corner (0.63 V, 100 C) with 5% OCV; hold is at FF. Area is the
+standard-cell area without the macros (2,247 um2 for eight).
+
+=====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
+Run    Date        Stage reached   WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells       Cell area um2
+=====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
+r01    2026-12-22  placement       +110      0         not run   0         --     48,346      7,270 (9,517 with macros)
+=====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
+
+Records:
+
+- `r01 <r01_first_placement.rst>`_: first synthesis, floorplan and placement
+  at full size, D = 4.
