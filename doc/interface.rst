@@ -354,6 +354,27 @@ response first.
 So a response and a request to one tag in one cycle give a result from the
 older request, and leave the new request valid.
 
+A direction that may have lost a flit may also have lost responses, which
+would have cleared entries of the table that its responses read. Every event
+that clears direction X's cache therefore also makes every entry of the other
+direction's table invalid (table B when X is A). The table clear acts in a
+cycle k, before the tag events that act in cycle k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause on direction X
+     - Cycle k of the table clear
+   * - flit of reserved type, or more than four marked slots
+     - c + 7, where c is that flit's cycle 0
+   * - sequence error
+     - c + 3, where c is the cycle 0 of the flit that shows it
+   * - framing error
+     - p + 6, where p is the cycle in which the offending beat is at the
+       port, or the first cycle with ``flit_x_valid`` low in an open flit
+
+Requests that were outstanding in that table then end as stray responses.
+
 ``lat_data[63:0]`` carries the results of responses received on direction A
 and ``lat_data[127:64]`` those received on direction B. Each half:
 

@@ -6,21 +6,34 @@ MODEL_CC      := cc -std=c11 -O2 -mcx16
 # The runs under MODEL_MUST_FAIL plant a known fault and pass only when the
 # model reports the expected error. They search on one thread without
 # symmetry reduction, so their logs hold the shortest trace with plain names.
-MODEL_MUST_PASS := messages restore tracker
-MODEL_MUST_FAIL := messages_no_table_clear messages_no_sequence_clear \
-                   messages_no_cache_clear restore_late_installs tracker_no_bypass
+# messages_as_specified is the interface specification as it stands, which
+# leaves the flit after a reset or a framing error unchecked with no clear.
+MODEL_MUST_PASS := messages restore tracker clears
+MODEL_MUST_FAIL := messages_as_specified messages_no_table_clear \
+                   messages_no_sequence_clear messages_no_cache_clear \
+                   restore_late_installs tracker_no_bypass \
+                   tracker_clear_after_events tracker_clear_after_response \
+                   clears_sequence_early clears_sequence_late \
+                   clears_format_early clears_format_late \
+                   clears_framing_early clears_framing_late
 
 # SOURCES AND EDITS
 messages_source                    := model/tld_messages.m
-messages_edit                      := -e ''
+messages_edit                      := -e 's/^  UNCHECKED_CLEAR: false;/  UNCHECKED_CLEAR: true;/'
+messages_as_specified_source       := model/tld_messages.m
+messages_as_specified_edit         := -e ''
+messages_as_specified_expect       := latency result pairs a response with another request
 messages_no_table_clear_source     := model/tld_messages.m
-messages_no_table_clear_edit       := -e 's/^  LOSS_CLEARS_TABLE: true;/  LOSS_CLEARS_TABLE: false;/'
+messages_no_table_clear_edit       := $(messages_edit) \
+                                      -e 's/^  LOSS_CLEARS_TABLE: true;/  LOSS_CLEARS_TABLE: false;/'
 messages_no_table_clear_expect     := latency result pairs a response with another request
 messages_no_sequence_clear_source  := model/tld_messages.m
-messages_no_sequence_clear_edit    := -e 's/^  SEQUENCE_CLEAR: true;/  SEQUENCE_CLEAR: false;/'
+messages_no_sequence_clear_edit    := $(messages_edit) \
+                                      -e 's/^  SEQUENCE_CLEAR: true;/  SEQUENCE_CLEAR: false;/'
 messages_no_sequence_clear_expect  := lookup restored a stale address
 messages_no_cache_clear_source     := model/tld_messages.m
-messages_no_cache_clear_edit       := -e 's/^    clear_cache();$$/    link_fault := true;/'
+messages_no_cache_clear_edit       := $(messages_edit) \
+                                      -e 's/^    clear_cache();$$/    link_fault := true;/'
 messages_no_cache_clear_expect     := lookup restored a stale address
 
 restore_source                     := model/tld_pipeline.m
@@ -36,6 +49,37 @@ tracker_no_bypass_source           := model/tld_pipeline.m
 tracker_no_bypass_edit             := $(tracker_edit) \
                                       -e 's/next_read.bypass := write_buffer.valid & write_buffer.tag = t;/next_read.bypass := false;/'
 tracker_no_bypass_expect           := tag macro reads and writes one row in one cycle without the bypass
+tracker_clear_after_events_source  := model/tld_pipeline.m
+tracker_clear_after_events_edit    := $(tracker_edit) \
+                                      -e 's/^  TABLE_CLEAR: BEFORE_EVENTS;/  TABLE_CLEAR: AFTER_EVENTS;/'
+tracker_clear_after_events_expect  := request lost to a table clear in its own cycle
+tracker_clear_after_response_source := model/tld_pipeline.m
+tracker_clear_after_response_edit  := $(tracker_edit) \
+                                      -e 's/^  TABLE_CLEAR: BEFORE_EVENTS;/  TABLE_CLEAR: AFTER_RESPONSE;/'
+tracker_clear_after_response_expect := latency result pairs a response with a request older than a table clear
+
+clears_source                      := model/tld_pipeline.m
+clears_edit                        := -e 's/^  UNIT: RESTORE;/  UNIT: CLEAR_TIMING;/'
+clears_early                       := table clear acts before the tag event of a header ahead of its loss
+clears_late                        := tag event acts before the table clear of a loss ahead of it
+clears_sequence_early_source       := model/tld_pipeline.m
+clears_sequence_early_edit         := $(clears_edit) -e 's/^  SEQUENCE_CLEAR_CYCLE: 3;/  SEQUENCE_CLEAR_CYCLE: 2;/'
+clears_sequence_early_expect       := $(clears_early)
+clears_sequence_late_source        := model/tld_pipeline.m
+clears_sequence_late_edit          := $(clears_edit) -e 's/^  SEQUENCE_CLEAR_CYCLE: 3;/  SEQUENCE_CLEAR_CYCLE: 4;/'
+clears_sequence_late_expect        := $(clears_late)
+clears_format_early_source         := model/tld_pipeline.m
+clears_format_early_edit           := $(clears_edit) -e 's/^  FORMAT_CLEAR_CYCLE: 7;/  FORMAT_CLEAR_CYCLE: 6;/'
+clears_format_early_expect         := $(clears_early)
+clears_format_late_source          := model/tld_pipeline.m
+clears_format_late_edit            := $(clears_edit) -e 's/^  FORMAT_CLEAR_CYCLE: 7;/  FORMAT_CLEAR_CYCLE: 8;/'
+clears_format_late_expect          := $(clears_late)
+clears_framing_early_source        := model/tld_pipeline.m
+clears_framing_early_edit          := $(clears_edit) -e 's/^  FRAMING_CLEAR_CYCLE: 6;/  FRAMING_CLEAR_CYCLE: 5;/'
+clears_framing_early_expect        := $(clears_early)
+clears_framing_late_source         := model/tld_pipeline.m
+clears_framing_late_edit           := $(clears_edit) -e 's/^  FRAMING_CLEAR_CYCLE: 6;/  FRAMING_CLEAR_CYCLE: 7;/'
+clears_framing_late_expect         := $(clears_late)
 
 # VERIFIERS
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%

@@ -6,6 +6,7 @@ const
   HEADERS: 2;                 -- headers a flit
   DEPTH: 2;                   -- flits in flight a direction
   SEQUENCE_CLEAR: true;       -- a sequence error clears as a lost flit does
+  UNCHECKED_CLEAR: false;     -- the unchecked flit after a reset or framing error clears too
   LOSS_CLEARS_TABLE: true;    -- a lost flit also clears the table its responses read
 
 type
@@ -16,6 +17,7 @@ type
   generation_t: 0..1;
   kind_t: enum { INSTALL, LOOKUP, RESPONSE };
   direction_t: enum { REQUEST_SIDE, RESPONSE_SIDE };
+  sequence_t: enum { IN_SEQUENCE, OUT_OF_SEQUENCE, UNCHECKED };
 
   header_t: record
     kind: kind_t;
@@ -38,7 +40,7 @@ type
     open: flit_t;             -- being filled by its sender
     count: 0..DEPTH;
     flit: array [slot_t] of flit_t;
-    out_of_sequence: boolean; -- the next flit the decoder sees fails the sequence check
+    sequence: sequence_t;     -- how the next whole flit passes the sequence check
   end;
 
   cache_entry_t: record
@@ -88,9 +90,10 @@ begin
   end;
 end;
 
+-- A loss clears its own direction's cache and the table that its responses
+-- read, which is the other direction's. Only cache A and table A are held.
 procedure clear_after_loss(d: direction_t);
 begin
-  -- The request side's responses read the other table, which this model leaves out.
   if d = REQUEST_SIDE then
     clear_cache();
   elsif LOSS_CLEARS_TABLE then
@@ -175,6 +178,17 @@ end;
 
 -- LINK
 
+-- With both clears in place an unchecked flit acts as one out of sequence,
+-- and one value stands for both to keep the state space small.
+procedure leave_unchecked(d: direction_t);
+begin
+  if UNCHECKED_CLEAR & SEQUENCE_CLEAR then
+    link[d].sequence := OUT_OF_SEQUENCE;
+  else
+    link[d].sequence := UNCHECKED;
+  end;
+end;
+
 procedure add_header(d: direction_t; h: header_t);
 begin
   link[d].open.header[link[d].open.count] := h;
@@ -200,27 +214,35 @@ begin
   undefine link[d].flit[link[d].count];
 end;
 
--- The decoder takes the first flit of a direction. It decodes the first
--- `kept` headers and loses the rest, so kept = 0 is a framing error or a
--- reserved flit type and 0 < kept < count an over-marked slot map. A silent
--- loss is seen only through the next flit's sequence number. A replayed copy
--- is one that the endpoint discards, so the same flit comes again.
-procedure take_flit(d: direction_t; kept: count_t; silent: boolean; replay: boolean);
+-- The decoder takes the first flit of a direction. A whole flit has its
+-- first `kept` headers decoded and loses the rest, so kept = 0 is a reserved
+-- flit type and 0 < kept < count an over-marked slot map. A flit broken at
+-- the port is a framing error, and the next whole flit is not checked. A flit
+-- lost before the port is seen only through the next sequence number. A
+-- replayed copy is one that the endpoint discards, so the same flit comes
+-- again.
+procedure take_flit(d: direction_t; kept: count_t; broken: boolean; replay: boolean);
 var
   f: flit_t;
 begin
   f := link[d].flit[0];
 
-  if silent then
-    link[d].out_of_sequence := true;
+  if broken then
+    clear_after_loss(d);
+    leave_unchecked(d);
     link_fault := true;
   else
-    if link[d].out_of_sequence then
+    switch link[d].sequence
+    case OUT_OF_SEQUENCE:
       if SEQUENCE_CLEAR then
         clear_after_loss(d);
       end;
-      link[d].out_of_sequence := false;
+    case UNCHECKED:
+      if UNCHECKED_CLEAR then
+        clear_after_loss(d);
+      end;
     end;
+    link[d].sequence := IN_SEQUENCE;
 
     for i: index_t do
       if i < kept then
@@ -239,7 +261,9 @@ begin
   end;
 
   if replay then
-    link[d].out_of_sequence := true;
+    if link[d].sequence = IN_SEQUENCE then
+      link[d].sequence := OUT_OF_SEQUENCE;
+    end;
     link_fault := true;
   else
     if d = REQUEST_SIDE then
@@ -328,7 +352,7 @@ end;
 -- DECODER
 
 ruleset d: direction_t; kept: count_t; replay: boolean do
-  rule "decoder takes a flit"
+  rule "decoder takes a whole flit"
     link[d].count > 0 & kept <= link[d].flit[0].count
   ==>
   begin
@@ -337,11 +361,31 @@ ruleset d: direction_t; kept: count_t; replay: boolean do
 end;
 
 ruleset d: direction_t; replay: boolean do
-  rule "flit lost without a trace"
+  rule "framing error"
     link[d].count > 0
   ==>
   begin
     take_flit(d, 0, true, replay);
+  end;
+end;
+
+-- A copy of the lost flit that comes again is in sequence, so a replay
+-- adds nothing here.
+ruleset d: direction_t do
+  rule "flit lost before the port"
+    link[d].count > 0
+  ==>
+  begin
+    if link[d].sequence = IN_SEQUENCE then
+      link[d].sequence := OUT_OF_SEQUENCE;
+    end;
+    link_fault := true;
+    if d = REQUEST_SIDE then
+      responder_receive(link[d].flit[0]);
+    else
+      sender_receive(link[d].flit[0]);
+    end;
+    pop_flit(d);
   end;
 end;
 
@@ -352,7 +396,7 @@ begin
   clear_cache();
   clear_table();
   for d: direction_t do
-    link[d].out_of_sequence := false;
+    leave_unchecked(d);
   end;
   link_fault := true;
 end;
@@ -371,7 +415,7 @@ begin
     undefine link[d].open.header;
     link[d].count := 0;
     undefine link[d].flit;
-    link[d].out_of_sequence := false;
+    link[d].sequence := IN_SEQUENCE;      -- the decoder starts in step with the link
   end;
   clear_cache();
   clear_table();

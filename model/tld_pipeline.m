@@ -2,6 +2,7 @@ const
   -- The two units share no state, so a run checks one of them.
   RESTORE: 0;
   TRACKER: 1;
+  CLEAR_TIMING: 2;
   UNIT: RESTORE;
 
   -- address restore
@@ -19,6 +20,22 @@ const
   -- tag tracker
   TAGS: 3;                    -- bank = tag[0], row = tag[7:1]
   IDS: 4;                     -- request identities, a rolling count; IDS is the power-up content
+  BEFORE_EVENTS: 0;           -- points in a cycle where the valid bits can take a table clear
+  AFTER_RESPONSE: 1;
+  AFTER_EVENTS: 2;
+  TABLE_CLEAR: BEFORE_EVENTS;
+
+  -- Rules of the other units are cut to a few, because every guard is
+  -- evaluated in every state and the full rulesets made the restore run
+  -- 60% slower.
+  TRACKER_CHOICES: UNIT = TRACKER ? TAGS : 0;
+  TIMING_HEADERS: UNIT = CLEAR_TIMING ? 4 : 0;
+
+  -- clear timing, cycles after cycle 0 of the flit or after the framing error
+  SEQUENCE_CLEAR_CYCLE: 3;
+  FORMAT_CLEAR_CYCLE: 7;
+  FRAMING_CLEAR_CYCLE: 6;
+  HORIZON: 9;                 -- one more than the latest clear, so a late one still fits
 
 type
   -- ADDRESS RESTORE
@@ -64,6 +81,7 @@ type
     valid: boolean;
     tag: tag_t;
     id: id_t;
+    older: boolean;           -- the request acted before a table clear
   end;
 
   read_t: record
@@ -71,8 +89,15 @@ type
     hit: boolean;             -- the valid bit was set
     bypass: boolean;
     data: id_t;               -- macro output, or the buffer copy when bypassed
+    older: boolean;
+    expected_hit: boolean;
     expected: id_t;
   end;
+
+  -- CLEAR TIMING
+  port_t: enum { IDLE, FIRST, NEXT };
+  flit_type_t: enum { WHOLE, OVER, RESERVED };
+  offset_t: 0..HORIZON-1;
 
 var
   -- ADDRESS RESTORE
@@ -95,6 +120,12 @@ var
   reference_hit: array [tag_t] of boolean;
   reference_id: array [tag_t] of id_t;
   next_id: 0..IDS-1;
+  table_older: array [bank_t] of array [row_t] of boolean;
+
+  -- CLEAR TIMING
+  beats: 0..3;                -- beats of the open flit, 0 with no flit open
+  tag_event: array [offset_t] of boolean;    -- indexed by cycles from now
+  table_clear: array [offset_t] of boolean;
 
 -- ADDRESS RESTORE
 
@@ -419,10 +450,21 @@ end;
 
 -- TAG TRACKER
 
--- A response and a request in one cycle act response first. The request's
--- write waits one cycle in the buffer, and a read of the buffered tag takes
--- the buffer copy, captured at the read's edge.
-procedure tracker_clock(request: tag_choice_t; response: tag_choice_t);
+procedure clear_valid_bits(clearing: boolean; point: 0..2);
+begin
+  if clearing & TABLE_CLEAR = point then
+    for t: tag_t do
+      table_valid[t] := false;
+    end;
+  end;
+end;
+
+-- A table clear acts first in its cycle, then a response, then a request.
+-- The request's write waits one cycle in the buffer, and a read of the
+-- buffered tag takes the buffer copy, captured at the read's edge. The
+-- reference and the marks of requests older than a clear follow that order,
+-- whatever point TABLE_CLEAR gives the valid bits.
+procedure tracker_clock(request: tag_choice_t; response: tag_choice_t; clearing: boolean);
 var
   next_read: read_t;
   t: tag_t;
@@ -430,10 +472,33 @@ var
   row: row_t;
 begin
   -- result in the read data register
-  if data_stage.valid & data_stage.hit then
-    assert data_stage.data = data_stage.expected "latency result carries another request's stamp";
+  if data_stage.valid then
+    if data_stage.hit then
+      assert !data_stage.older "latency result pairs a response with a request older than a table clear";
+    end;
+    assert data_stage.hit = data_stage.expected_hit "valid bit differs from the reference";
+    if data_stage.hit then
+      assert data_stage.data = data_stage.expected "latency result carries another request's stamp";
+    end;
   end;
   data_stage := read_stage;
+
+  -- table clear
+  if clearing then
+    for u: tag_t do
+      reference_hit[u] := false;
+    end;
+    undefine reference_id;
+    for b: bank_t do
+      for r: row_t do
+        table_older[b][r] := true;
+      end;
+    end;
+    if write_buffer.valid then
+      write_buffer.older := true;
+    end;
+  end;
+  clear_valid_bits(clearing, BEFORE_EVENTS);
 
   -- response reads the macro at this edge
   undefine next_read;
@@ -442,33 +507,38 @@ begin
     t := response;
     bank := t % 2;
     row := t / 2;
-    assert table_valid[t] = reference_hit[t] "valid bit differs from the reference";
     next_read.valid := true;
     next_read.hit := table_valid[t];
+    next_read.expected_hit := reference_hit[t];
     next_read.bypass := write_buffer.valid & write_buffer.tag = t;
     if reference_hit[t] then
       next_read.expected := reference_id[t];
     end;
     if next_read.bypass then
       next_read.data := write_buffer.id;
+      next_read.older := write_buffer.older;
     else
       if write_buffer.valid & write_buffer.tag % 2 = bank & write_buffer.tag / 2 = row then
         error "tag macro reads and writes one row in one cycle without the bypass";
       end;
       next_read.data := table_memory[bank][row];
+      next_read.older := table_older[bank][row];
     end;
     if !next_read.hit then
       undefine next_read.bypass;
       undefine next_read.data;
+      undefine next_read.older;
     end;
     table_valid[t] := false;
     reference_hit[t] := false;
     undefine reference_id[t];
   end;
+  clear_valid_bits(clearing, AFTER_RESPONSE);
 
   -- buffered write goes to the macro
   if write_buffer.valid then
     table_memory[write_buffer.tag % 2][write_buffer.tag / 2] := write_buffer.id;
+    table_older[write_buffer.tag % 2][write_buffer.tag / 2] := write_buffer.older;
   end;
 
   -- request
@@ -482,7 +552,13 @@ begin
     write_buffer.valid := true;
     write_buffer.tag := t;
     write_buffer.id := next_id;
+    write_buffer.older := false;
     next_id := (next_id + 1) % IDS;
+  end;
+  clear_valid_bits(clearing, AFTER_EVENTS);
+
+  if request < TAGS then
+    assert table_valid[request] "request lost to a table clear in its own cycle";
   end;
 
   read_stage := next_read;
@@ -490,13 +566,99 @@ end;
 
 -- Header i of a flit acts in cycle 3 + i. Flits four cycles apart with up
 -- to four headers fill every cycle, so each direction may bring one event
--- or none in any cycle.
-ruleset request: tag_choice_t; response: tag_choice_t do
+-- or none in any cycle. The responding direction's cache clears, and with
+-- them the table clears, can fall in any cycle too.
+ruleset request: 0..TRACKER_CHOICES; response: 0..TRACKER_CHOICES; clearing: boolean do
   rule "tracker clock"
     UNIT = TRACKER
   ==>
   begin
-    tracker_clock(request, response);
+    tracker_clock(request, response, clearing);
+  end;
+end;
+
+-- CLEAR TIMING
+
+-- A loss is a point in the header order of one direction. Its table clear
+-- must act after the tag events of every header ahead of that point and
+-- no later than those of every header behind it, a clear acting first in
+-- its cycle. Both are checked when the later of the two is scheduled.
+procedure schedule_event(offset: offset_t);
+begin
+  assert !tag_event[offset] "two tag events of one direction in one cycle";
+  for j: offset_t do
+    if j > offset then
+      assert !table_clear[j] "tag event acts before the table clear of a loss ahead of it";
+    end;
+  end;
+  tag_event[offset] := true;
+end;
+
+procedure schedule_clear(offset: offset_t);
+begin
+  for j: offset_t do
+    if j >= offset then
+      assert !tag_event[j] "table clear acts before the tag event of a header ahead of its loss";
+    end;
+  end;
+  table_clear[offset] := true;
+end;
+
+-- One call is one edge of core_clk, with the port input of the cycle that
+-- it ends. Sequence errors are allowed on every whole flit, which covers
+-- the flits that are not checked.
+procedure clear_timing_clock(input: port_t; flit_type: flit_type_t; headers: 0..4; sequence_error: boolean);
+begin
+  -- framing
+  if input = NEXT & beats = 3 then
+    beats := 0;
+    if sequence_error then
+      schedule_clear(SEQUENCE_CLEAR_CYCLE);
+    end;
+    for i: 0..3 do
+      if i < headers then
+        schedule_event(3 + i);
+      end;
+    end;
+    if flit_type != WHOLE then
+      schedule_clear(FORMAT_CLEAR_CYCLE);
+    end;
+  else
+    if (input = NEXT) = (beats = 0) then
+      schedule_clear(FRAMING_CLEAR_CYCLE);
+    end;
+    switch input
+    case IDLE:
+      beats := 0;
+    case FIRST:
+      beats := 1;
+    case NEXT:
+      if beats > 0 then
+        beats := beats + 1;
+      end;
+    end;
+  end;
+
+  -- next cycle
+  for j: offset_t do
+    if j < HORIZON - 1 then
+      tag_event[j] := tag_event[j + 1];
+      table_clear[j] := table_clear[j + 1];
+    end;
+  end;
+  tag_event[HORIZON - 1] := false;
+  table_clear[HORIZON - 1] := false;
+end;
+
+ruleset input: port_t; flit_type: flit_type_t; headers: 0..TIMING_HEADERS; sequence_error: boolean do
+  rule "clear timing clock"
+    UNIT = CLEAR_TIMING
+    & (input = NEXT & beats = 3
+       -> (flit_type = OVER -> headers = 4) & (flit_type = RESERVED -> headers = 0))
+    & (!(input = NEXT & beats = 3) -> flit_type = WHOLE & headers = 0 & !sequence_error)
+  ==>
+  begin
+    clear_timing_clock(input, flit_type, headers, sequence_error);
   end;
 end;
 
@@ -529,6 +691,11 @@ begin
       table_memory[b][r] := IDS;
     end;
   end;
+  for b: bank_t do
+    for r: row_t do
+      table_older[b][r] := true;
+    end;
+  end;
   undefine write_buffer;
   write_buffer.valid := false;
   undefine read_stage;
@@ -536,4 +703,11 @@ begin
   undefine data_stage;
   data_stage.valid := false;
   next_id := 0;
+
+  -- clear timing
+  beats := 0;
+  for j: offset_t do
+    tag_event[j] := false;
+    table_clear[j] := false;
+  end;
 end;

@@ -99,6 +99,7 @@ package tld_ref_model;
     logic [5:0]   table_stream [2][256];
     logic [7:0]   table_opcode [2][256];
     int           last_write_tag [2];
+    longint       table_clears [2][$];  // cycles in which the table is made invalid
 
     bit            open [2];
     int            beat_count [2];
@@ -161,6 +162,7 @@ package tld_ref_model;
           table_opcode[d][i] = '0;
         end
         last_write_tag[d] = -1;
+        table_clears[d].delete();
         open[d] = 0;
         beat_count[d] = 0;
         beats[d] = '0;
@@ -181,6 +183,12 @@ package tld_ref_model;
     function void clear_cache(int d);
       for (int i = 0; i < 256; i++)
         cache_valid[d][i] = 0;
+    endfunction
+
+    // A loss on direction d also clears the table that d's responses read, in cycle k
+    function void lose_headers(int d, longint k);
+      clear_cache(d);
+      table_clears[1 - d].push_back(k);
     endfunction
 
     // Called once a core cycle, before anything else of that cycle
@@ -222,9 +230,10 @@ package tld_ref_model;
     endfunction
 
     // FRAMING
-    function void framing_error(int d);
+    // cycle is the cycle of the offending beat, or the first cycle with valid low
+    function void framing_error(int d, longint cycle);
       counter[d][FRAMING_ERRORS]++;
-      clear_cache(d);
+      lose_headers(d, cycle + 6);
       sequence_known[d] = 0;
     endfunction
 
@@ -234,13 +243,13 @@ package tld_ref_model;
       if (!valid) begin
         if (open[d]) begin
           open[d] = 0;
-          framing_error(d);
+          framing_error(d, cycle);
         end
         return;
       end
       if (first) begin
         if (open[d])
-          framing_error(d);
+          framing_error(d, cycle);
         wait_first[d] = 0;
         open[d] = 1;
         beat_count[d] = 1;
@@ -251,7 +260,7 @@ package tld_ref_model;
       if (wait_first[d])
         return;
       if (!open[d]) begin
-        framing_error(d);
+        framing_error(d, cycle);
         return;
       end
       beats[d][512*beat_count[d] +: 512] = data;
@@ -297,8 +306,10 @@ package tld_ref_model;
 
       counter[d][FLITS]++;
       next_sequence = last_sequence[d] + 8'd1;
-      if (sequence_known[d] && sequence_number != next_sequence)
+      if (sequence_known[d] && sequence_number != next_sequence) begin
         counter[d][SEQUENCE_ERRORS]++;
+        lose_headers(d, cycle + 3);
+      end
       sequence_known[d] = 1;
       last_sequence[d] = sequence_number;
 
@@ -306,7 +317,7 @@ package tld_ref_model;
         return;
       if (flit_type != 4'd1) begin
         counter[d][FORMAT_ERRORS]++;
-        clear_cache(d);
+        lose_headers(d, cycle + 7);
         return;
       end
 
@@ -405,7 +416,7 @@ package tld_ref_model;
 
       f.contended = (lookups[0] > 2) || (lookups[1] > 2);
       if (slots.size() > 4)
-        clear_cache(d);
+        lose_headers(d, cycle + 7);
     endfunction
 
     function bit cache_row_faulty(logic [5:0] stream, logic [1:0] entry);
@@ -413,12 +424,22 @@ package tld_ref_model;
     endfunction
 
     // TAG TABLES
-    // Events of one cycle act response first, then request.
+    // A table clear of a cycle acts first, then the events of that cycle, response first.
     function string process_events(longint cycle);
       tld_tag_event now [2][2];
       string message;
 
       message = "";
+      for (int t = 0; t < 2; t++)
+        for (int i = table_clears[t].size() - 1; i >= 0; i--)
+          if (table_clears[t][i] <= cycle) begin
+            if (table_clears[t][i] < cycle)
+              message = $sformatf("model: clear of table %0d for cycle %0d seen late", t, table_clears[t][i]);
+            for (int tag = 0; tag < 256; tag++)
+              table_valid[t][tag] = 0;
+            table_clears[t].delete(i);
+          end
+
       for (int d = 0; d < 2; d++) begin
         now[d][0] = null;
         now[d][1] = null;
@@ -664,7 +685,7 @@ package tld_ref_model;
     function bit idle();
       return records[0].size() == 0 && records[1].size() == 0 && results[0].size() == 0 &&
              results[1].size() == 0 && events[0].size() == 0 && events[1].size() == 0 &&
-             !open[0] && !open[1];
+             table_clears[0].size() == 0 && table_clears[1].size() == 0 && !open[0] && !open[1];
     endfunction
 
   endclass

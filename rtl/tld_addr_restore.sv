@@ -8,6 +8,7 @@ module tld_addr_restore #(
   input  logic                scan_en,
   input  logic [6:3]          stage,
   input  logic                clear_request,
+  input  logic                sequence_clear,
   input  logic [D-1:0]        header_valid,
   input  logic [D-1:0][10:0]  header_key,         // {entry, install, stream, kind}
   input  logic [D-1:0][47:0]  header_upper,       // address [63:16] of an install
@@ -17,6 +18,7 @@ module tld_addr_restore #(
   output logic [D-1:0]        restored_unresolved,
   output logic [D-1:0]        restored_parity_error,
   output logic [47:0]         count_inc,
+  output logic                table_clear,        // the cache clears at the next edge
   output logic                busy
 );
 
@@ -117,7 +119,10 @@ module tld_addr_restore #(
   // A clear arrives as a request four cycles before it acts. That places a
   // flit's own clear on the edge of its last bank access, and a framing
   // error's clear after the installs of the flit before it and before the
-  // first lookup of the flit after it. A clear wins over a set on one edge.
+  // first lookup of the flit after it. A sequence error enters the last
+  // stage in the flit's cycle 2 and clears at the edge ending cycle 3, which
+  // is the last install edge of a flit four cycles ahead and precedes the
+  // flit's first lookup. A clear wins over a set on one edge.
   logic [1:0][127:0] entry_valid;
   logic [3:0]        clear_pipe;
 
@@ -125,8 +130,10 @@ module tld_addr_restore #(
     if (decode_rst)
       clear_pipe <= '0;
     else
-      clear_pipe <= {clear_pipe[2:0], clear_request};
+      clear_pipe <= {clear_pipe[2] | sequence_clear, clear_pipe[1:0], clear_request};
   end
+
+  assign table_clear = clear_pipe[2] | sequence_clear;
 
   always_ff @(posedge decode_clk) begin
     if (decode_rst | clear_pipe[3]) begin

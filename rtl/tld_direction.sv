@@ -21,6 +21,7 @@ module tld_direction #(
   output logic [5:0]   tag_stream,
   output logic [7:0]   tag_opcode,
   output logic [47:0]  tag_stamp,
+  output logic         table_clear,    // other direction's table, a cycle ahead like the tag events
   output logic [47:0]  count_inc,
   output logic         decode_busy,
   output logic         record_busy
@@ -35,6 +36,7 @@ module tld_direction #(
   logic [47:0]         decode_stamp;
   logic [7:0]          decode_sequence;
   logic                clear_request;
+  logic                sequence_clear;
   logic [47:0]         unpack_count;
   logic                unpack_busy;
 
@@ -56,6 +58,7 @@ module tld_direction #(
     .decode_stamp    (decode_stamp),
     .decode_sequence (decode_sequence),
     .clear_request   (clear_request),
+    .sequence_clear  (sequence_clear),
     .count_inc       (unpack_count),
     .busy            (unpack_busy)
   );
@@ -108,6 +111,7 @@ module tld_direction #(
     .scan_en               (scan_en),
     .stage                 (stage[6:3]),
     .clear_request         (clear_request),
+    .sequence_clear        (sequence_clear),
     .header_valid          (decode_valid),
     .header_key            (decode_key),
     .header_upper          (decode_upper),
@@ -117,6 +121,7 @@ module tld_direction #(
     .restored_unresolved   (restored_unresolved),
     .restored_parity_error (restored_parity_error),
     .count_inc             (restore_count),
+    .table_clear           (table_clear),
     .busy                  (restore_busy)
   );
 

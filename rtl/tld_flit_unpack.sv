@@ -18,6 +18,7 @@ module tld_flit_unpack #(
   output logic [47:0]         decode_stamp,
   output logic [7:0]          decode_sequence,
   output logic                clear_request,
+  output logic                sequence_clear,    // cycle 2 of a whole flit with a sequence error
   output logic [47:0]         count_inc,
   output logic                busy
 );
@@ -190,6 +191,11 @@ module tld_flit_unpack #(
       lanes_full <= complete;
     sequence_flag <= sequence_error;
   end
+
+  // A sequence error clears the cache before the flit's own headers, so it
+  // skips the four-cycle clear request. It waits for the whole flit because
+  // a broken flit is not checked and takes the framing error's clear instead.
+  assign sequence_clear = lanes_full & sequence_flag;
 
   // SECOND PASS
   // With D below 4, headers beyond D are decoded in the next four-cycle

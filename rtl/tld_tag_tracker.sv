@@ -10,12 +10,14 @@ module tld_tag_tracker (
   input  logic [5:0]   tag_a_stream,
   input  logic [7:0]   tag_a_opcode,
   input  logic [47:0]  tag_a_stamp,
+  input  logic         tag_a_clear,     // direction A lost headers: clear table B
   input  logic         tag_b_valid,
   input  logic         tag_b_request,
   input  logic [7:0]   tag_b_tag,
   input  logic [5:0]   tag_b_stream,
   input  logic [7:0]   tag_b_opcode,
   input  logic [47:0]  tag_b_stamp,
+  input  logic         tag_b_clear,
   output logic         result_a_valid,  // response received on A
   output logic [63:0]  result_a_data,
   output logic         result_b_valid,  // response received on B
@@ -27,6 +29,7 @@ module tld_tag_tracker (
 
   // Index 0 is direction A and table A, index 1 is direction B and table B.
   logic [1:0]  event_valid;
+  logic [1:0]  event_clear;             // by direction, so it clears the other table
   logic [1:0]  event_request;
   logic [7:0]  event_tag [2];
   logic [5:0]  event_stream [2];
@@ -48,8 +51,10 @@ module tld_tag_tracker (
   always_ff @(posedge tag_clk) begin
     if (rst) begin
       event_valid <= '0;
+      event_clear <= '0;
     end else begin
       event_valid <= {tag_b_valid, tag_a_valid};
+      event_clear <= {tag_b_clear, tag_a_clear};
     end
   end
 
@@ -67,10 +72,13 @@ module tld_tag_tracker (
 
   // TABLES
   // Table t takes the requests of direction t and the responses of the other
-  // direction. Both act in the event cycle, the response first.
+  // direction. Both act in the event cycle, the response first. A clear from
+  // the other direction acts before both, so a response in its cycle is
+  // stray and a request in its cycle stays valid.
   for (genvar t = 0; t < 2; t++) begin : g_table
     localparam int R = 1 - t;
 
+    logic         clear;
     logic         response;
     logic         request;
     logic [7:0]   response_tag;
@@ -106,6 +114,7 @@ module tld_tag_tracker (
     logic         saturated;
     logic [39:0]  latency;
 
+    assign clear        = event_clear[R];
     assign response     = event_valid[R] & ~event_request[R];
     assign request      = event_valid[t] & event_request[t];
     assign response_tag = event_tag[R];
@@ -114,13 +123,16 @@ module tld_tag_tracker (
     // LOOKUP
     // A response that clears the request's tag in the same cycle takes the
     // old entry, so the new request is not a duplicate.
-    assign hit       = valid[response_tag];
-    assign duplicate = request & valid[request_tag] & ~(response & response_tag == request_tag);
+    assign hit       = valid[response_tag] & ~clear;
+    assign duplicate = request & valid[request_tag] & ~clear & ~(response & response_tag == request_tag);
 
     always_ff @(posedge tag_clk) begin
       if (rst) begin
         valid <= '0;
       end else begin
+        if (clear) begin
+          valid <= '0;
+        end
         if (response) begin
           valid[response_tag] <= 1'b0;
         end
@@ -276,6 +288,7 @@ module tld_tag_tracker (
   assign count_b_inc = {3'd0, result_valid[1], 3'd0, parity_count[1], 3'd0, duplicate_count[1], 3'd0, stray_count[1]};
 
   assign tag_busy = (|event_valid)
+                  | (|event_clear)
                   | (|buffer_valid)
                   | (|stage_4_valid)
                   | (|stage_5_valid)

@@ -66,12 +66,14 @@ module toyon_tld #(
   logic [5:0]  tag_a_stream;
   logic [7:0]  tag_a_opcode;
   logic [47:0] tag_a_stamp;
+  logic        tag_a_clear;
   logic        tag_b_valid;
   logic        tag_b_request;
   logic [7:0]  tag_b_tag;
   logic [5:0]  tag_b_stream;
   logic [7:0]  tag_b_opcode;
   logic [47:0] tag_b_stamp;
+  logic        tag_b_clear;
 
   logic [47:0] direction_a_count_inc;
   logic [47:0] direction_b_count_inc;
@@ -217,6 +219,7 @@ module toyon_tld #(
     .tag_stream    (tag_a_stream),
     .tag_opcode    (tag_a_opcode),
     .tag_stamp     (tag_a_stamp),
+    .table_clear   (tag_a_clear),
     .count_inc     (direction_a_count_inc),
     .decode_busy   (decode_a_busy),
     .record_busy   (record_a_busy)
@@ -243,6 +246,7 @@ module toyon_tld #(
     .tag_stream    (tag_b_stream),
     .tag_opcode    (tag_b_opcode),
     .tag_stamp     (tag_b_stamp),
+    .table_clear   (tag_b_clear),
     .count_inc     (direction_b_count_inc),
     .decode_busy   (decode_b_busy),
     .record_busy   (record_b_busy)
@@ -259,12 +263,14 @@ module toyon_tld #(
     .tag_a_stream   (tag_a_stream),
     .tag_a_opcode   (tag_a_opcode),
     .tag_a_stamp    (tag_a_stamp),
+    .tag_a_clear    (tag_a_clear),
     .tag_b_valid    (tag_b_valid),
     .tag_b_request  (tag_b_request),
     .tag_b_tag      (tag_b_tag),
     .tag_b_stream   (tag_b_stream),
     .tag_b_opcode   (tag_b_opcode),
     .tag_b_stamp    (tag_b_stamp),
+    .tag_b_clear    (tag_b_clear),
     .result_a_valid (result_a_valid),
     .result_a_data  (result_a_data),
     .result_b_valid (result_b_valid),

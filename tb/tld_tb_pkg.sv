@@ -144,6 +144,49 @@ package tld_tb_pkg;
         beat_queue[d].push_back('{valid: 1, first: b == 0, data: flit[512*b +: 512], mark: b == 0 ? mark : 0});
     endfunction
 
+    // Sends the queued headers four to a flit, the flits spread at random over the given
+    // number of four-cycle slots
+    function void send_spread(int d, int slots);
+      logic [127:0] queued [$];
+      bit           busy [$];
+      int           flits;
+
+      queued = headers[d];
+      headers[d].delete();
+      flits = (queued.size() + 3) / 4;
+      for (int s = 0; s < slots; s++)
+        busy.push_back(s < flits);
+      for (int s = slots - 1; s > 0; s--) begin
+        int k;
+        bit swap;
+        k = random_below(s + 1);
+        swap = busy[s];
+        busy[s] = busy[k];
+        busy[k] = swap;
+      end
+
+      foreach (busy[s]) begin
+        if (!busy[s]) begin
+          idle(d, 4);
+          continue;
+        end
+        for (int i = 0; i < 4 && queued.size() > 0; i++)
+          headers[d].push_back(queued.pop_front());
+        send(d);
+      end
+    endfunction
+
+    function void shuffle(ref int list [$]);
+      for (int i = list.size() - 1; i > 0; i--) begin
+        int k;
+        int swap;
+        k = random_below(i + 1);
+        swap = list[i];
+        list[i] = list[k];
+        list[k] = swap;
+      end
+    endfunction
+
     function void stray_beat(int d, bit valid = 1);
       beat_queue[d].push_back('{valid: valid, first: 0, data: {random_slot(), random_slot(), random_slot(),
                                                               random_slot()}, mark: 0});

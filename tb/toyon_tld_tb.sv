@@ -96,10 +96,12 @@ module toyon_tld_tb;
   // FAILURES
   int failures = 0;
   longint cycle = 0;
+  string case_name = "";                // directed case, named in every failure inside it
 
   function automatic void fail(string message);
     failures++;
-    $display("BENCH FAIL cycle %0d (%0t): %s", cycle, $realtime, message);
+    $display("BENCH FAIL cycle %0d (%0t): %s%s", cycle, $realtime, case_name == "" ? "" : {case_name, ": "},
+             message);
     if (failures >= 20) begin
       $display("BENCH FAIL stopping after %0d failures", failures);
       $finish;
@@ -181,6 +183,134 @@ module toyon_tld_tb;
   longint       mark_cycle [256];
   realtime      mark_time [256];
 
+  // DIRECTED EXPECTATIONS
+  // A directed case states the outcome of chosen records and results itself, apart from the
+  // model. A record is found by its header, a result by its half and tag, each in the order
+  // given. A result expected absent must not appear before the case closes.
+  class record_expectation;
+    int           direction;
+    logic [127:0] header;
+    logic [3:0]   flags;
+    bit           address_known;
+    logic [63:0]  address;
+    string        what;
+  endclass
+
+  class result_expectation;
+    int          direction;
+    logic [7:0]  tag;
+    bit          present;
+    logic [5:0]  stream;
+    logic [7:0]  opcode;
+    longint      latency_low;
+    longint      latency_high;
+    string       what;
+  endclass
+
+  record_expectation expected_records [2][$];
+  result_expectation expected_results [2][$];
+  int                tag_results [2][256];     // valid halves seen per tag
+
+  function automatic void expect_record(int d, logic [127:0] header, logic [3:0] flags, string what,
+                                        bit address_known = 0, logic [63:0] address = '0);
+    record_expectation e;
+    e = new;
+    e.direction = d;
+    e.header = header;
+    e.flags = flags;
+    e.address_known = address_known;
+    e.address = address;
+    e.what = what;
+    expected_records[d].push_back(e);
+  endfunction
+
+  // d is the direction of the response; request is the header that the result must carry
+  function automatic void expect_result(int d, int tag, bit present, string what, logic [127:0] request = '0,
+                                        longint latency_low = 0, longint latency_high = 64'h00FF_FFFF_FFFF);
+    result_expectation e;
+    e = new;
+    e.direction = d;
+    e.tag = tag[7:0];
+    e.present = present;
+    e.stream = request[15:10];
+    e.opcode = request[9:2];
+    e.latency_low = latency_low;
+    e.latency_high = latency_high;
+    e.what = what;
+    expected_results[d].push_back(e);
+  endfunction
+
+  function automatic void check_expected_record(int d, logic [255:0] data);
+    foreach (expected_records[d][i]) begin
+      record_expectation e;
+      e = expected_records[d][i];
+      if (e.header != data[127:0])
+        continue;
+      if (data[255:252] != e.flags)
+        fail($sformatf("%s: record flags %b, expected %b (record %h)", e.what, data[255:252], e.flags, data));
+      else if (e.address_known && data[191:128] != e.address)
+        fail($sformatf("%s: record address %h, expected %h", e.what, data[191:128], e.address));
+      expected_records[d].delete(i);
+      return;
+    end
+  endfunction
+
+  function automatic void check_expected_result(int d, logic [63:0] half);
+    tag_results[d][half[9:2]]++;
+    foreach (expected_results[d][i]) begin
+      result_expectation e;
+      e = expected_results[d][i];
+      if (e.tag != half[9:2])
+        continue;
+      if (!e.present)
+        fail($sformatf("%s: result for tag %h on half %0d, expected none (stray): %h", e.what, e.tag, d, half));
+      else if (half[15:10] != e.stream || half[23:16] != e.opcode)
+        fail($sformatf("%s: result for tag %h carries stream %0d opcode %h, expected stream %0d opcode %h", e.what,
+                       e.tag, half[15:10], half[23:16], e.stream, e.opcode));
+      else if (longint'(half[63:24]) < e.latency_low || longint'(half[63:24]) > e.latency_high)
+        fail($sformatf("%s: result for tag %h latency %0d, expected %0d to %0d", e.what, e.tag, half[63:24],
+                       e.latency_low, e.latency_high));
+      expected_results[d].delete(i);
+      return;
+    end
+  endfunction
+
+  task automatic open_case(string name);
+    drain();
+    case_name = name;
+    $display("case %s", name);
+  endtask
+
+  // Drains the traffic and reports what was expected and never seen
+  task automatic settle_expectations();
+    drain();
+    for (int d = 0; d < 2; d++) begin
+      foreach (expected_records[d][i])
+        fail($sformatf("%s: record of header %h on direction %s never seen", expected_records[d][i].what,
+                       expected_records[d][i].header, d ? "B" : "A"));
+      foreach (expected_results[d][i])
+        if (expected_results[d][i].present)
+          fail($sformatf("%s: result for tag %h on half %0d never seen", expected_results[d][i].what,
+                         expected_results[d][i].tag, d));
+      expected_records[d].delete();
+      expected_results[d].delete();
+    end
+  endtask
+
+  // Every counter is read at the end of the run, so a case reads only those of its rules
+  task automatic close_case();
+    int counters [6] = '{UNRESOLVED, FRAMING_ERRORS, SEQUENCE_ERRORS, STRAY, DUPLICATES, RESULTS};
+    settle_expectations();
+    for (int d = 0; d < 2; d++)
+      foreach (counters[i]) begin
+        apb_chain = d < 1 || i < 5;
+        apb_check(0, counter_address(d, counters[i]), 0, 0, model.counter[d][counters[i]], '1, CORE_ACCESS_LIMIT,
+                  $sformatf("end of case: counter %s of direction %s", counter_name(counters[i]), d ? "B" : "A"));
+      end
+    apb_chain = 0;
+    case_name = "";
+  endtask
+
   // CORE RESET AND OUTPUT CHECKS
   bit           core_reset_request = 1;
   longint       reset_fall_cycle = 0;
@@ -231,15 +361,20 @@ module toyon_tld_tb;
     end
 
     for (int d = 0; d < 2; d++) begin
-      if (record_valid[d])
+      if (record_valid[d]) begin
         report(model.take_record(d, cycle, record_data[d]));
-      else if (record_data[d] !== last_record[d])
+        check_expected_record(d, record_data[d]);
+      end else if (record_data[d] !== last_record[d])
         fail($sformatf("rec_%s_data changed while rec_%s_valid is low: %h", d ? "b" : "a", d ? "b" : "a",
                        record_data[d]));
       last_record[d] = record_data[d];
     end
 
     report(model.check_latency(cycle, lat_valid, lat_data, 0));
+    if (lat_valid)
+      for (int d = 0; d < 2; d++)
+        if (lat_data[64 * d])
+          check_expected_result(d, lat_data[64 * d +: 64]);
     if (!lat_valid && lat_data !== last_latency)
       fail($sformatf("lat_data changed while lat_valid is low: %h", lat_data));
     last_latency = lat_data;
@@ -671,6 +806,89 @@ module toyon_tld_tb;
     drain();
   endtask
 
+  // Every tag of both tables outstanding, then only responses, four a flit, on both
+  // directions: at 74% occupancy placed at random, or at full rate with the directions aligned
+  task automatic latency_bursts(bit full_rate);
+    logic [127:0] requests [2][256];
+    int           order [$];
+    int           missed_before;
+
+    if (full_rate)
+      open_case("latency bursts at full rate");
+    else
+      open_case("latency bursts at 74% occupancy");
+    for (int d = 0; d < 2; d++)
+      for (int t = 0; t < 256; t++) begin
+        requests[d][t] = stim.request(t % 64, t, 1, t / 64, stim.random64());
+        stim.headers[d].push_back(requests[d][t]);
+        if (t % 4 == 3)
+          stim.send(d);
+      end
+    stim.align();
+    drain();
+    for (int d = 0; d < 2; d++) begin
+      int valid;
+      valid = 0;
+      foreach (model.table_valid[d][t])
+        valid += model.table_valid[d][t];
+      if (valid != 256)
+        fail($sformatf("bench: table %s holds %0d requests before the burst, not 256", d ? "B" : "A", valid));
+    end
+
+    missed_before = model.results_missed;
+    foreach (tag_results[d, t])
+      tag_results[d][t] = 0;
+    for (int d = 0; d < 2; d++) begin
+      order.delete();
+      for (int t = 0; t < 256; t++)
+        order.push_back(t);
+      stim.shuffle(order);
+      foreach (order[i]) begin
+        stim.headers[d].push_back(stim.response(order[i]));
+        expect_result(d, order[i], 1, "burst response", requests[1 - d][order[i]]);
+      end
+      if (full_rate)
+        stim.send_spread(d, 64);
+      else
+        stim.send_spread(d, 87);
+    end
+    stim.align();
+    settle_expectations();
+    for (int d = 0; d < 2; d++)
+      foreach (tag_results[d][t])
+        if (tag_results[d][t] != 1)
+          fail($sformatf("tag %h on half %0d gave %0d results in the burst, expected 1", 8'(t), d, tag_results[d][t]));
+    if (model.results_missed != missed_before)
+      fail($sformatf("%0d results dropped in the burst", model.results_missed - missed_before));
+    close_case();
+  endtask
+
+  // Two pairs of aligned flits back to back, each flit with four responses, after an idle gap
+  task automatic latency_aligned_pairs();
+    logic [127:0] requests [2][8];
+
+    open_case("latency bursts, two successive aligned pairs");
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 8; i++) begin
+        requests[d][i] = stim.request(40 + i, 8'h18 + 8 * d + i, 1, 2, stim.random64());
+        stim.headers[d].push_back(requests[d][i]);
+      end
+      stim.send_spread(d, 2);
+    end
+    stim.align();
+    drain();
+    wait_cycles(100);
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 8; i++) begin
+        stim.headers[d].push_back(stim.response(8'h18 + 8 * (1 - d) + (i ^ 5)));
+        expect_result(d, 8'h18 + 8 * (1 - d) + (i ^ 5), 1, "aligned pair response", requests[1 - d][i ^ 5]);
+      end
+      stim.send_spread(d, 2);
+    end
+    stim.align();
+    close_case();
+  endtask
+
   task automatic review_r6();
     for (int d = 0; d < 2; d++) begin
       stim.headers[d].push_back(stim.install(2, 0, stim.random64()));
@@ -776,6 +994,9 @@ module toyon_tld_tb;
     review_r1();
     review_r2();
     review_r5();
+    latency_bursts(0);
+    latency_bursts(1);
+    latency_aligned_pairs();
     review_r6();
     review_r4_idle();
     review_r3_r4_reset();
@@ -906,6 +1127,66 @@ module toyon_tld_tb;
     stim.traffic(250, 100, 1, 4, 15);
     stim.traffic(100, 60, 0, 4, 10);
     drain();
+
+    for (int r = 0; r < 2; r++)
+      for (int immediate = 0; immediate < 2; immediate++)
+        tag_collision_rule(r, immediate);
+  endtask
+
+  // Tag 4 of table r holds an old request. In cycle k a response to tag 4 and a new request
+  // to tag 4 act, in k + 1 a request to tag 6 needs the write port of the same bank, and in
+  // k + 2 a response to tag 6 must take the buffered write. With immediate set a second
+  // response to tag 4 acts in k + 1 and reads the new request from the buffer; otherwise it
+  // comes after an idle gap and reads the macro.
+  task automatic tag_collision_rule(int r, bit immediate);
+    int           q;
+    logic [127:0] old_request;
+    logic [127:0] new_request;
+    logic [127:0] neighbour;
+
+    q = 1 - r;
+    if (immediate)
+      open_case($sformatf("tag collision rule, table %s, immediate response", r ? "B" : "A"));
+    else
+      open_case($sformatf("tag collision rule, table %s", r ? "B" : "A"));
+    old_request = stim.request(20, 4, 1, 0, stim.random64());
+    new_request = stim.request(21, 4, 1, 1, stim.random64());
+    neighbour = stim.request(22, 6, 0, 2, stim.random64());
+    stim.headers[r].push_back(old_request);
+    stim.send(r);
+    stim.align();
+    drain();
+    wait_cycles(200);
+
+    stim.headers[r].push_back(new_request);
+    stim.headers[r].push_back(neighbour);
+    stim.headers[r].push_back(stim.filler());
+    stim.headers[r].push_back(stim.filler());
+    stim.headers[q].push_back(stim.response(4));
+    stim.headers[q].push_back(immediate ? stim.response(4) : stim.filler());
+    stim.headers[q].push_back(stim.response(6));
+    stim.headers[q].push_back(stim.filler());
+    stim.send(r);
+    stim.send(q);
+    expect_result(q, 4, 1, "response in the cycle of the new request", old_request, 40);
+    if (immediate)
+      expect_result(q, 4, 1, "response the cycle after the new request", new_request, 0, 0);
+    expect_result(q, 6, 1, "response the cycle after the request to tag 6", neighbour, 0, 0);
+    settle_expectations();
+
+    if (!immediate) begin
+      wait_cycles(200);
+      stim.headers[q].push_back(stim.response(4));
+      stim.send(q);
+      expect_result(q, 4, 1, "later response to the new request", new_request, 40);
+      settle_expectations();
+    end
+    stim.headers[q].push_back(stim.response(4));
+    stim.headers[q].push_back(stim.response(6));
+    stim.send(q);
+    expect_result(q, 4, 0, "response to tag 4 after both were answered");
+    expect_result(q, 6, 0, "response to tag 6 after it was answered");
+    close_case();
   endtask
 
   // FORMAT AND SEQUENCE ERRORS
@@ -1004,6 +1285,67 @@ module toyon_tld_tb;
     end
     stim.align();
     drain();
+
+    for (int cause = 0; cause < 6; cause++)
+      for (int d = 0; d < 2; d++)
+        dropped_install(d, cause);
+  endtask
+
+  // Stream 5 entry 1 holds address A. A flit that installs B there is lost, and the next
+  // flit's lookup must be unresolved: cause 0 is valid low in the flit, 1 a beat 0 that breaks
+  // it, 2 its beat 0 missing, 3 a reserved flit type, 4 an over-marked slot map with the
+  // install fifth, 5 a sequence gap where the flit never reaches the port.
+  task automatic dropped_install(int d, int cause);
+    string        causes [6] = '{"framing by valid low", "framing by beat 0 in an open flit",
+                                 "framing by a missing beat 0", "reserved flit type",
+                                 "over-marked slot map", "sequence gap"};
+    logic [63:0]  old_address;
+    logic [127:0] first_install;
+    logic [127:0] lost_install;
+    logic [127:0] lookup;
+
+    open_case($sformatf("dropped install, %s on %s", causes[cause], d ? "B" : "A"));
+    old_address = stim.random64();
+    first_install = stim.install(5, 1, old_address, stim.filler_tag());
+    lost_install = stim.install(5, 1, stim.random64(), stim.filler_tag());
+    lookup = stim.lookup(5, 1, stim.filler_tag());
+    stim.headers[d].push_back(first_install);
+    stim.send(d);
+    expect_record(d, first_install, 4'b0001, "install of A", 1, old_address);
+
+    case (cause)
+      0: begin
+        stim.headers[d].push_back(lost_install);
+        stim.send(d, 4'd1, 3);
+        stim.idle(d, 1);
+      end
+      1: begin
+        stim.headers[d].push_back(lost_install);
+        stim.send(d, 4'd1, 2);
+      end
+      2: begin
+        stim.fixed_slots = '{6};
+        stim.headers[d].push_back(lost_install);
+        stim.send(d);
+        stim.beat_queue[d].delete(stim.beat_queue[d].size() - 4);
+      end
+      3: begin
+        stim.headers[d].push_back(lost_install);
+        stim.send(d, 4'd2 + 4'(stim.random_below(14)));
+      end
+      4: begin
+        for (int i = 0; i < 4; i++)
+          stim.headers[d].push_back(stim.filler());
+        stim.headers[d].push_back(lost_install);
+        stim.send(d);
+      end
+      default: stim.tx_sequence[d]++;
+    endcase
+
+    stim.headers[d].push_back(lookup);
+    stim.send(d);
+    expect_record(d, lookup, 4'b0100, "lookup after the lost install of B", 1, {48'd0, lookup[79:64]});
+    close_case();
   endtask
 
   // FRAMING ERRORS
@@ -1591,6 +1933,188 @@ module toyon_tld_tb;
     end
     stim.align(1);
     drain();
+
+    model_replayed_flit();
+    model_lost_flit();
+    model_lost_response();
+    for (int x = 0; x < 2; x++)
+      for (int cause = 0; cause < 6; cause++)
+        table_clear_cycle(x, cause);
+  endtask
+
+  // Sequence 1 installs P, sequence 2 looks it up and installs Q, then sequence 2 comes again
+  task automatic model_replayed_flit();
+    open_case("model case replayed flit");
+    for (int d = 0; d < 2; d++) begin
+      logic [63:0]  first_address;
+      logic [63:0]  second_address;
+      logic [127:0] install_first;
+      logic [127:0] lookup;
+      logic [127:0] install_second;
+      logic [127:0] lookup_after;
+
+      first_address = stim.random64();
+      second_address = stim.random64();
+      install_first = stim.install(5, 2, first_address, stim.filler_tag());
+      lookup = stim.lookup(5, 2, stim.filler_tag());
+      install_second = stim.install(5, 2, second_address, stim.filler_tag());
+      lookup_after = stim.lookup(5, 2, stim.filler_tag());
+
+      stim.headers[d].push_back(install_first);
+      stim.send(d);
+      expect_record(d, install_first, 4'b0001, "sequence 1 install of P", 1, first_address);
+      for (int copy = 0; copy < 2; copy++) begin
+        stim.fixed_slots = '{3, 9};
+        stim.headers[d].push_back(lookup);
+        stim.headers[d].push_back(install_second);
+        stim.send(d, 4'd1, 4, copy ? -1 : 0);
+      end
+      expect_record(d, lookup, 4'b0001, "sequence 2 lookup", 1, {first_address[63:16], lookup[79:64]});
+      expect_record(d, install_second, 4'b0001, "sequence 2 install of Q", 1, second_address);
+      expect_record(d, lookup, 4'b0100, "replayed sequence 2 lookup", 1, {48'd0, lookup[79:64]});
+      expect_record(d, install_second, 4'b0001, "replayed sequence 2 install of Q", 1, second_address);
+      stim.headers[d].push_back(lookup_after);
+      stim.send(d);
+      expect_record(d, lookup_after, 4'b0001, "sequence 3 lookup", 1, {second_address[63:16], lookup_after[79:64]});
+    end
+    close_case();
+  endtask
+
+  // Sequence 1 installs P, sequence 2 (lookup, install Q) is lost before the port, sequence 3 looks up
+  task automatic model_lost_flit();
+    open_case("model case lost flit");
+    for (int d = 0; d < 2; d++) begin
+      logic [63:0]  first_address;
+      logic [127:0] install_first;
+      logic [127:0] lookup;
+
+      first_address = stim.random64();
+      install_first = stim.install(5, 2, first_address, stim.filler_tag());
+      lookup = stim.lookup(5, 2, stim.filler_tag());
+      stim.headers[d].push_back(install_first);
+      stim.send(d);
+      stim.headers[d].push_back(lookup);
+      stim.send(d, 4'd1, 4, 1);
+      expect_record(d, install_first, 4'b0001, "sequence 1 install of P", 1, first_address);
+      expect_record(d, lookup, 4'b0100, "sequence 3 lookup", 1, {48'd0, lookup[79:64]});
+    end
+    close_case();
+  endtask
+
+  // A request to tag 7, its response lost by framing on B, a request reusing tag 7 lost by
+  // framing on A, then a response to tag 7 on B: stray, since table A was cleared.
+  task automatic model_lost_response();
+    logic [127:0] first_request;
+    logic [127:0] second_request;
+    logic [127:0] third_request;
+
+    open_case("model case lost response");
+    first_request = stim.install(5, 2, stim.random64(), 7);
+    second_request = stim.install(5, 2, stim.random64(), 7);
+    third_request = stim.request(6, 7, 0, 2, stim.random64());
+
+    stim.headers[0].push_back(first_request);
+    stim.send(0);
+    stim.idle(0, 12);
+    stim.headers[0].push_back(second_request);
+    stim.send(0, 4'd1, 3);
+    stim.idle(0, 1);
+
+    stim.idle(1, 8);
+    stim.headers[1].push_back(stim.response(7));
+    stim.send(1, 4'd1, 2);
+    stim.idle(1, 14);
+    stim.headers[1].push_back(stim.response(7));
+    stim.send(1);
+    expect_record(0, first_request, 4'b0001, "sequence 1 request to tag 7");
+    expect_result(1, 7, 0, "response to tag 7 after the lost response and the lost reuse");
+    stim.align();
+    settle_expectations();
+
+    // a whole request and response pair works again
+    stim.headers[0].push_back(third_request);
+    stim.send(0);
+    stim.align();
+    stim.headers[1].push_back(stim.response(7));
+    stim.send(1);
+    expect_result(1, 7, 1, "response to tag 7 after a whole request", third_request);
+    close_case();
+  endtask
+
+  // The table clear for a loss on direction x acts in cycle k: a request on the other
+  // direction acting in k - 1 is cleared, one acting in k survives. Cause 0 is a reserved
+  // flit type, 1 an over-marked slot map, 2 a sequence error, 3 to 5 framing errors (a beat
+  // with first low and no flit open, beat 0 in an open flit, valid low in an open flit).
+  task automatic table_clear_cycle(int x, int cause);
+    string        causes [6] = '{"reserved flit type", "over-marked slot map", "sequence error",
+                                 "framing by a stray beat", "framing by beat 0 in an open flit",
+                                 "framing by valid low in an open flit"};
+    int           y;
+    int           cleared_tag;
+    int           kept_tag;
+    int           k;
+    int           lead;
+    logic [127:0] cleared_request;
+    logic [127:0] kept_request;
+
+    y = 1 - x;
+    cleared_tag = 8'hA0 + 2 * (6 * x + cause);
+    kept_tag = cleared_tag + 1;
+    open_case($sformatf("table clear cycle, %s on %s", causes[cause], x ? "B" : "A"));
+
+    // a whole flit first, so that the sequence is known
+    stim.headers[x].push_back(stim.filler());
+    stim.send(x);
+    stim.align();
+
+    // k counted in cycles from the next beat of x, which the idle lead moves later
+    k = cause == 2 ? 6 : cause == 3 ? 6 : cause == 4 ? 8 : cause == 5 ? 9 : 10;
+    lead = k < 7 ? 7 - k : 0;
+    k += lead;
+    stim.idle(x, lead);
+    case (cause)
+      0: stim.send(x, 4'd2 + 4'(stim.random_below(14)));
+      1: begin
+        for (int i = 0; i < 5; i++)
+          stim.headers[x].push_back(stim.filler());
+        stim.send(x);
+      end
+      2: begin
+        stim.headers[x].push_back(stim.filler());
+        stim.send(x, 4'd1, 4, 1 + stim.random_below(254));
+      end
+      3: stim.stray_beat(x);
+      4: begin
+        stim.headers[x].push_back(stim.filler());
+        stim.send(x, 4'd1, 2);
+        stim.headers[x].push_back(stim.filler());
+        stim.send(x);
+      end
+      default: begin
+        stim.headers[x].push_back(stim.filler());
+        stim.send(x, 4'd1, 3);
+        stim.idle(x, 1);
+      end
+    endcase
+
+    // headers 0 and 1 of a flit whose beat 0 is at k - 7 act in k - 1 and k
+    cleared_request = stim.request(7, cleared_tag, 1, 3, stim.random64());
+    kept_request = stim.request(8, kept_tag, 1, 3, stim.random64());
+    stim.idle(y, k - 7);
+    stim.headers[y].push_back(cleared_request);
+    stim.headers[y].push_back(kept_request);
+    stim.headers[y].push_back(stim.filler());
+    stim.headers[y].push_back(stim.filler());
+    stim.send(y);
+    stim.align();
+    drain();
+
+    stim.headers[x].push_back(stim.response(cleared_tag));
+    stim.headers[x].push_back(stim.response(kept_tag));
+    stim.send(x);
+    expect_result(x, cleared_tag, 0, "request acting in cycle k - 1");
+    expect_result(x, kept_tag, 1, "request acting in cycle k", kept_request);
+    close_case();
   endtask
 
   // RANDOM
