@@ -28,6 +28,7 @@ mutants:
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/own.mk
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -35,8 +36,8 @@ early: $(BUILD)/flow/placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
 
 .PHONY: ci
-ci: mutants place-check early floorplan-check floorplan-check-faults
-	@echo "ci: 5 passed, 0 failed"
+ci: mutants place-check early floorplan-check floorplan-check-faults xcheck vt-check scan-shift
+	@echo "ci: 8 passed, 0 failed"
 
 .PHONY: clean
 clean:

@@ -2,10 +2,13 @@ include = "signoff/toyon_tld.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/results/asap7/toyon_tld/base/6_final.odb"
-gds = "build/flow/results/asap7/toyon_tld/base/6_final.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -32,14 +35,49 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["ts_gray*"]
-reason = "Gray-coded time base, captured on ts_clk and synchronized bit by bit into core_clk"
+from = ["u_ts_sync.gray_capture"]
+to = ["u_ts_sync.g_bit[*].u_sync.metastable"]
+reason = "Gray-coded time base, captured on ts_clk; one bit changes between core_clk samples, each bit through its own two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.request", "u_control.acknowledge"]
+reason = "four-phase handshake of APB accesses to core registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_enable.control_rst"]
+reason = "the control region's reset, read by APB as STATUS bit 0 and to fail core accesses during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.hold_index", "u_control.hold_time", "u_control.hold_clear"]
+to = ["u_control.core_read_data", "u_control.clear_counters"]
+reason = "access address and command held by APB from before the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.core_read_data"]
+to = ["u_control.apb_prdata", "u_control.time_high"]
+reason = "read data held by the core side from before the acknowledge until the next request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ts_sync.gray_capture", "u_control.time_high"]
+to = ["scan_out"]
+reason = "tails of the ts_clk and apb_clk scan chains; scan_out is read only in shift, where every chain runs on scan_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[*]"]
+reason = "accesses are word-aligned, and COMMAND, the only writable register, has one bit"
 
 # PORTS WITHOUT A BUDGET IN THE LIMITS
 [[timing.port]]

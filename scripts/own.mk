@@ -1,0 +1,105 @@
+# FOUR-STATE, SCAN SHIFT AND VT CHECKS
+SHELL       := /bin/bash
+BUILD       ?= build
+OWN_DIR     := $(abspath $(BUILD)/own)
+OWN_ODB     ?= $(abspath $(BUILD)/flow/placed.odb)
+SCAN_REPORT ?= $(abspath $(BUILD)/flow/reports/asap7/toyon_tld/base/scan_chains.txt)
+OPENROAD    := openroad -exit -no_init -no_splash
+
+# Cell models from the kit's typical Liberty, every Vt; the clock gate's
+# model is in the testbench because read_liberty leaves it out.
+KIT_LIBS := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib*)))
+
+.PHONY: xcheck scan-shift vt-check own-faults
+
+# FOUR-STATE CHECK
+xcheck:
+	scripts/xcheck.sh $(OWN_DIR)/xcheck
+
+# SCAN SHIFT
+$(OWN_DIR)/cells.v:
+	@[ "$(words $(KIT_LIBS))" -eq 15 ] || { echo "FAIL scan-shift: $(words $(KIT_LIBS)) of 15 kit Liberty files"; exit 1; }
+	mkdir -p $(OWN_DIR)
+	TMPDIR=/tmp yosys -q -l $(OWN_DIR)/cells.log \
+	  -p "$(foreach lib,$(KIT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Runs the shift simulation in a folder: folder, extra settings
+define scan_shift
+mkdir -p $(1); rm -f $(1)/shift.log; \
+ODB=$(OWN_ODB) REPORT=$(SCAN_REPORT) OUT=$(1) $(2) $(OPENROAD) scripts/scan_chains.tcl > $(1)/chains.log 2>&1 \
+  && iverilog -g2012 -o $(1)/shift.vvp -s scan_shift_tb -I $(1) scripts/scan_shift_tb.sv $(1)/netlist.v \
+     $(OWN_DIR)/cells.v model/fakeregfile_128x64.sv > $(1)/compile.log 2>&1 \
+  && timeout 1200 vvp -n $(1)/shift.vvp > $(1)/shift.log 2>&1; \
+status=$$?; \
+grep -hE '^(CHAINS|FAULT|FAIL|MISMATCH|CHAIN|PASS)' $(1)/chains.log $(1)/shift.log 2>/dev/null; \
+if [ $$status -ne 0 ] || ! grep -q '^PASS scan-shift:' $(1)/shift.log 2>/dev/null; then \
+  grep -q '^FAIL scan-shift' $(1)/shift.log 2>/dev/null || echo "FAIL scan-shift: run stopped with status $$status (see $(1))"; \
+  false; \
+fi
+endef
+
+scan-shift: $(OWN_DIR)/cells.v
+	@$(call scan_shift,$(OWN_DIR)/scan,)
+
+# VT SHARE
+vt-check:
+	ODB=$(OWN_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+# FAULTS
+# Each bad input must turn the check's PASS on the good input into FAIL
+# and a nonzero exit.
+FAULT_DIR := $(OWN_DIR)/faults
+
+# Database copy with 6,000 RVT cells moved to their SLVT twins
+define vt_fault_tcl
+read_db $(OWN_ODB)
+set db [ord::get_db]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$$moved >= 6000} break
+  set name [[$$inst getMaster] getName]
+  if {![regsub {_R$$} $$name _SL twin_name]} continue
+  set twin [$$db findMaster $$twin_name]
+  if {$$twin eq "NULL"} continue
+  $$inst swapMaster $$twin
+  incr moved
+}
+puts "moved $$moved cells to SLVT"
+write_db $(FAULT_DIR)/vt_slvt.odb
+endef
+
+# Judges one fault: name, check, command
+define fault_case
+{ $(3); } > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+verdict=caught; \
+grep -q "^PASS $(2)" $(FAULT_DIR)/good_$(2).log || verdict="NOT SHOWN ($(2) does not pass on the good input)"; \
+grep -q "^FAIL $(2)" $(FAULT_DIR)/$(1).log || verdict="MISSED (no FAIL $(2) line)"; \
+[ $$status -ne 0 ] || verdict="MISSED (exit status 0)"; \
+echo "FAULT $(1) $(2): $$verdict" | tee -a $(FAULT_DIR)/faults.txt
+endef
+
+own-faults: $(OWN_DIR)/cells.v
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/rtl
+	$(file >$(OWN_DIR)/vt_fault.tcl,$(vt_fault_tcl))
+
+# Good inputs
+	-scripts/xcheck.sh $(FAULT_DIR)/good_xcheck > $(FAULT_DIR)/good_xcheck.log 2>&1
+	-{ $(call scan_shift,$(FAULT_DIR)/good_scan,); } > $(FAULT_DIR)/good_scan-shift.log 2>&1
+	-ODB=$(OWN_ODB) $(OPENROAD) scripts/check_vt.tcl > $(FAULT_DIR)/good_vt_share.log 2>&1
+
+# Bad inputs
+	grep -q 'lat_valid <= 1.b0;' rtl/tld_latency_out.sv
+	sed '/lat_valid <= 1.b0;/d' rtl/tld_latency_out.sv > $(FAULT_DIR)/rtl/tld_latency_out.sv
+	$(OPENROAD) $(OWN_DIR)/vt_fault.tcl > $(FAULT_DIR)/vt_fault_build.log 2>&1
+	@$(call fault_case,lat_valid_unreset,xcheck,scripts/xcheck.sh $(FAULT_DIR)/xcheck_unreset $(FAULT_DIR)/rtl/tld_latency_out.sv)
+	@$(call fault_case,clockless_reset,xcheck,scripts/xcheck.sh $(FAULT_DIR)/xcheck_clockless +clockless_reset)
+	@$(call fault_case,chain_cut,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_cut,FAULT=cut))
+	@$(call fault_case,chain_swap,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_swap,FAULT=swap))
+	@$(call fault_case,chain_report_missing,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_no_report,REPORT=$(FAULT_DIR)/none.txt))
+	@$(call fault_case,slvt_swapped,vt_share,ODB=$(FAULT_DIR)/vt_slvt.odb $(OPENROAD) scripts/check_vt.tcl)
+	@$(call fault_case,database_missing,vt_share,ODB=$(FAULT_DIR)/none.odb $(OPENROAD) scripts/check_vt.tcl)
+
+	@! grep -v ': caught$$' $(FAULT_DIR)/faults.txt
+	@echo "All $$(wc -l < $(FAULT_DIR)/faults.txt) faults caught."
