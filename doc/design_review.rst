@@ -5,12 +5,16 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. R1 to R8 are those
 findings, restated for the current design. R9 to R11 are three later changes
-to the architecture, each with the case that forced it. No target was
-relaxed.
+to the architecture, each with the case that forced it. R12 to R14 are rules
+that our Murphi message model found missing from the interface
+specification as first written, and all three are now part of it. R15 is a
+limit of our own four-state reset check. No target was relaxed.
 
 High means a wrong record, result or count with nothing to show it, or a
 missed target. Medium means a fault that the testbench or a run would show.
-A name in code font is a case of the top-level testbench.
+Low means a gap in a check with no known fault behind it. A name in code
+font is a task of the top-level testbench, with its run in parentheses, or a
+Murphi run of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +33,8 @@ A name in code font is a case of the top-level testbench.
      - Installs are written from the decode registers. Each bank serves a
        flit's lookups and then its installs in cycles 4 to 7, before the
        next flit's first read. There is no write queue.
-     - ``install_then_lookup_next_flit``,
-       ``bank_of_installs_then_lookups``,
-       ``lookup_before_install_same_flit``, address restore pipeline model
+     - ``review_r1`` (review), Murphi runs ``restore`` and
+       ``restore_late_installs``
    * - R2
      - After idle or reset the decode gate is closed. An enable built from a
        registered valid opens it one edge late, when the input register
@@ -42,8 +45,8 @@ A name in code font is a case of the top-level testbench.
        beat stage was rejected (about 16% of core flops ungated), and so was
        an enable register at the trunk tap, because a port register on an
        early clock breaks the port-skew rule.
-     - ``first_flit_after_idle``, ``flit_first_cycle_after_core_reset``,
-       enable-to-gate paths in placement timing
+     - ``review_r2`` and ``review_r3_r4_reset`` (review), enable paths at
+       +625 ps with ideal clocks (run r01)
    * - R3
      - ``core_rst_n`` is pulsed while the link is idle. The enables are 0,
        no gated flop sees an edge, and tag valid bits and counters survive.
@@ -53,8 +56,8 @@ A name in code font is a case of the top-level testbench.
      - Each enable is on while its region's reset is asserted and for one
        cycle after. Reset synchronizers and region reset registers are
        free-running.
-     - ``core_reset_idle_then_stray``, ``core_reset_mid_traffic``,
-       four-state reset simulation
+     - ``review_r3_r4_reset`` (review), run resets, four-state reset check
+       (``make xcheck``, see R15)
    * - R4
      - With error-free traffic and no APB access the control gate stays
        off, the timestamp stops and latencies read 0. A flit in the first
@@ -62,7 +65,7 @@ A name in code font is a case of the top-level testbench.
      - medium
      - The timestamp synchronizer and binary register are free-running and
        have no reset.
-     - ``timestamp_after_idle``, ``flit_first_cycle_after_core_reset``
+     - ``review_r4_idle`` and ``review_r3_r4_reset`` (review)
    * - R5
      - Flits A and B end in one cycle, each with four responses to valid
        tags. Staged like the records, eight results on one lane leave by
@@ -71,17 +74,19 @@ A name in code font is a case of the top-level testbench.
      - The tag path starts at the lane registers, so the result of header i
        leaves in cycle 7 + i. With one half per direction (R9) eight
        aligned results leave by cycle 10.
-     - ``aligned_response_flits``
+     - ``review_r5`` (review)
    * - R6
      - Flit N has four lookups in one bank. With a formatter stage before
        the output register its records left in cycles 12 to 15, and the
        next flit reached 15. With random streams and only lookups, one flit
        in eight is fully contended.
      - medium
-     - The formatter loads the output register directly. Records leave in
-       cycles 9 to 12, a contended flit in 11 to 14, and a slip of two
-       cycles still meets 14.
-     - ``contended_flit_then_full_rate``, workload latency figure
+     - Each bank serves a flit's lookups first, so a lookup's bank position
+       is never later than its header index and its address is restored
+       by cycle 7 + j. Records of every flit leave in cycles 9 to 12, with
+       no record queue and no slip.
+     - ``review_r6`` (review), run contention, workload latency of 12
+       cycles (run workload)
    * - R7
      - Free-running macro clocks cost 5.7 mW a macro on top of the 2.5 mW
        that sign-off adds. A south bump cell over a macro pair then carries
@@ -89,7 +94,8 @@ A name in code font is a case of the top-level testbench.
      - medium
      - Each macro port clock is gated by its access inside
        ``tld_sram_128x64`` (about 8.9 mW and 2.9%, estimate). Each bump is
-       modelled as points along the M9 straps under its 16 um pad.
+       modelled as five points along the M9 strap of its rail under its
+       16 um pad.
      - sign-off power and IR drop in the first full run
    * - R8
      - A one-cycle format error in decode A reaches the control region
@@ -99,7 +105,7 @@ A name in code font is a case of the top-level testbench.
      - The control enable is on while a decode or tag enable was on within
        the last two cycles, and count events are held until the counter
        takes them.
-     - ``format_error_after_idle``
+     - ``review_r8`` (review)
    * - R9
      - All 256 tags are outstanding in both tables, then only responses
        arrive at 74% occupancy. 512 results against 346 cycles of a single
@@ -109,7 +115,7 @@ A name in code font is a case of the top-level testbench.
      - Each 128-bit latency record carries one 64-bit result half per
        direction. Both directions leave in one cycle, with no merge, no
        queue and no drop.
-     - ``latency_half_per_direction``
+     - ``latency_bursts`` and ``latency_aligned_pairs`` (review)
    * - R10
      - Tag 4 is valid with stamp 1000. A response and a new request to tag
        4 act in one cycle at stamp 1500. Letting the read take the waiting
@@ -120,7 +126,7 @@ A name in code font is a case of the top-level testbench.
      - A colliding read returns the old row. Every write goes through a
        one-entry write buffer and is written the next cycle, and a read of
        the buffered row takes the buffer's word.
-     - ``tag_write_buffer_collision``
+     - ``tag_collision_rule`` (tags)
    * - R11
      - Stream 5 entry 1 holds A. A flit that installed B is dropped, and the
        next lookup restores A with good parity and no error mark.
@@ -129,9 +135,54 @@ A name in code font is a case of the top-level testbench.
        reserved flit type, more than four marks) clears all cache valid
        bits of that direction between that flit and the next. Lookups to
        invalid entries are flagged unresolved.
-     - ``cache_clear_on_lost_header``
+     - ``dropped_install`` (errors)
+   * - R12
+     - Flit 1 installs P at stream 5 entry 2, and flit 2 looks it up and
+       installs Q there. Flit 2 is replayed, and its lookup restores Q with
+       good parity instead of the P that the sender meant. A flit lost
+       before the port gives a stale address in the same way.
+     - high
+     - A sequence error clears the direction's cache before the headers of
+       the flit that shows it.
+     - ``model_replayed_flit`` and ``model_lost_flit`` (model_cases),
+       Murphi run ``messages_no_sequence_clear``
+   * - R13
+     - A request to tag 7 on A is answered on B in a flit of reserved type,
+       and a request reusing tag 7 is lost by framing on A. The next
+       response to tag 7 on B gives a latency result against the first
+       request's stamp instead of a stray count.
+     - high
+     - Every event that clears direction X's cache also makes every entry of
+       the other direction's table invalid, in the cycle k that the
+       interface states for its cause, before the tag events of cycle k.
+     - ``model_lost_response`` and ``table_clear_cycle`` (model_cases),
+       Murphi run ``messages_no_table_clear``
+   * - R14
+     - After a core reset, A's first flit requests tag 7, B's response to
+       it is lost before the port, and a request reusing tag 7 comes in a
+       flit of reserved type. B's first whole flit has no sequence number
+       to check against, so its response to tag 7 pairs with the request of
+       A's first flit.
+     - high
+     - The first whole flit after a core reset or a framing error clears
+       like a sequence error, without counting one: its cache before its
+       headers, and the other direction's table in the cycle that the
+       interface states for a sequence error.
+     - ``model_unchecked_flit`` and ``unchecked_clear_cycle``
+       (model_cases), Murphi run ``messages_no_unchecked_clear``
+   * - R15
+     - Icarus 13 cannot parse the RTL's part-selects of indexed packed
+       arrays, so the four-state check simulates a copy elaborated by
+       Yosys. There a case statement on an unknown value still takes its
+       default branch, and a missing reset that the default branch recovers
+       is not caught.
+     - low
+     - None yet.
+     - planted faults of ``make own-faults`` (an unreset ``lat_valid`` and
+       a reset without clocks), which show only what the check does catch
 
-The address restore pipeline model is run by ``make model`` outside CI. The
-four-state reset simulation checks that no control output is unknown after
-reset. R2's enable paths are first timed after placement, and R7 is settled
-only by the sign-off IR report.
+The testbench runs and the four-state check are part of ``make ci``. The
+Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``
+run takes its rule out again and must fail. R2's enable paths have been
+timed only at placement so far (run r01), and R7 is settled only by the
+sign-off IR report.

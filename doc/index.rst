@@ -10,5 +10,8 @@ tags to measure latency, and emits one record per header.
 - `Plan <plan.rst>`_: units, pipeline, memories, clocking, resets, scan,
   floorplan and power grid
 - `Design review <design_review.rst>`_: failing cases, fixes and their tests
-- `Integration notes <integration.rst>`_: clocks, resets, pin order, power,
-  timing model and hand-off views
+- `Protocol models <models.rst>`_: Murphi models of the cache and tag rules,
+  and what they found
+- `Integration notes <integration.rst>`_: clocks, resets, pin order, scan,
+  power, timing model and hand-off views
+- `Runs <../runs/index.rst>`_: physical flow runs and their records

@@ -1,8 +1,9 @@
 Toyon-TLD integration notes
 ===========================
 
-``toyon_tld`` is a hard block of about 194 x 97 um (estimate, fixed by the
-first synthesis run) that decodes both directions of one x4 link. The chip
+``toyon_tld`` is a hard block of 198.72 x 99.36 um (run r01) that decodes
+both directions of one x4 link. The flow sizes the outline from the
+synthesized area, so it can still move slightly until the final run. The chip
 carries 16 copies, one for each link. Each copy takes two flit buses from the
 capture fabric and returns two record streams and one latency stream to it.
 Ports and registers are specified in the `interface <interface.rst>`_ and
@@ -32,30 +33,40 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low, and
-synchronized inside. Because the block resets synchronously, the clocks must
-run during reset.
+synchronized inside. The block has no asynchronous reset flops, so a reset
+is taken only on clock edges and the clocks must run during reset.
 
 #. Start core_clk, apb_clk and ts_clk.
 #. Hold ``core_rst_n`` and ``apb_rst_n`` low for at least eight cycles of
-   their clocks.
-#. Release them in either order. Each domain leaves reset at the third edge
-   of its clock that samples its reset high.
+   their clocks. The core outputs ``rec_x_valid`` and ``lat_valid`` are low
+   from the fourth core_clk edge after ``core_rst_n`` falls.
+#. Release them in either order. The core domain leaves reset at the third
+   core_clk edge that samples ``core_rst_n`` high, and a flit whose beat 0
+   is registered at that edge or later is decoded. An APB access whose
+   setup phase is in the first apb_clk cycle after ``apb_rst_n`` has been
+   sampled high three times completes normally.
 #. Wait for STATUS bit 0 to read 0 before the first access to a core
    register. Until then such accesses fail with ``apb_pslverr``.
 
 Beats sent before the core leaves reset are dropped uncounted, and so are
-beats before the first beat 0 after it. Either reset can be applied alone and
-in mid-traffic. A core reset leaves APB working, and an APB reset leaves the
-traffic alone. ts_clk has no reset and must run before the core reset ends,
-so that the first flit gets the current time. Both resets must be applied
-after scan shift, because shift writes the macros and every flop.
+beats before the first beat 0 after it. The first whole flit of each
+direction after a core reset clears that direction's address cache and the
+other direction's tag table, so requests decoded on the other direction
+before it end as stray responses. A null flit on each direction ahead of
+the first requests avoids them.
+
+Either reset can be applied alone and in mid-traffic. A core reset leaves
+APB working, and an APB reset leaves the traffic alone. ts_clk has no reset
+and must run before the core reset ends, so that the first flit gets the
+current time. Both resets must be applied after scan shift, because shift
+writes the macros and every flop.
 
 North pin order
 ---------------
 
 The wide buses lie on the north edge on M5 and M7, alternating, west to east
-in the capture fabric's order. Within a group the highest bit is at the west
-end, and the group's control pins follow its data bits.
+in the capture fabric's order. Within each bus the highest bit is at the
+west end, and a group's control pins follow bit 0 of its data.
 
 =====  =============================================================  =======
 Order  Pins                                                           Signals
@@ -69,10 +80,12 @@ Order  Pins                                                           Signals
 7      ``flit_b_data[511:0]``, ``flit_b_valid``, ``flit_b_first``     514
 =====  =============================================================  =======
 
-The 1,672 pins take an average of 0.116 um of a 194 um edge (estimate). The
-views are for orientation R0. A copy placed MY keeps its function but
-reverses the north order, so the fabric's connections for that copy must be
-reversed too. APB, ``ts_clk`` and ``ts_gray``, both resets and the scan
+Note that ``lat_data[127:64]``, the half for responses received on
+direction B, lies west of the clock pin and of ``lat_data[63:0]``, on
+direction A's side. The 1,672 pins are spread at 0.116 um from the centre,
+with about 2 um free at each corner (outline of run r01). The views are for
+orientation R0. A copy placed MY keeps its function but reverses the north
+order, so the fabric's connections for that copy must be reversed too. APB, ``ts_clk`` and ``ts_gray``, both resets and the scan
 ports lie on the west edge.
 
 Sixteen copies
@@ -84,18 +97,49 @@ Sixteen copies
   different links compare directly.
 - Each copy decodes a 4 KB APB window (``apb_paddr[11:0]``) and is selected
   by its own ``apb_psel``. ID reads 0x544C_0104 for the built D = 4.
-- Each copy has 16 scan chains of at most 1,000 flops (about 930, estimate),
-  256 chains for the 16 copies. ``scan_mode`` must be 0 in functional
-  operation.
+- Each copy has 16 scan chains, 256 for the 16 copies (see Scan).
+
+Scan
+----
+
+Each copy has 16 full-scan chains, each within one clock domain.
+
+==========================  ===============  ========================================
+Ports                       Chain            Length
+==========================  ===============  ========================================
+``scan_in[0]``,             APB domain       all apb_clk flops
+``scan_out[0]``
+``scan_in[14:1]``,          core domain      14 equal chains, about 731 flops each
+``scan_out[14:1]``                           at the flop count of run r01
+``scan_in[15]``,            ts_clk domain    all ts_clk flops
+``scan_out[15]``
+==========================  ===============  ========================================
+
+The scan flop (SDFH) has only a QN output, so every chain inverts at every
+flop. The pattern generator must take each chain's length and order from the
+chain report that the flow writes (``scan_chains.txt``). With ``scan_mode``
+at 1 every clock root runs on scan_clk, and ``scan_en`` opens every clock
+gate, including those of the macro ports, so shift also writes the macros.
+``scan_mode`` and ``scan_en`` must be 0 in functional operation.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, with its pins on the M9 straps. The
 rails are on M1 and M2 and the mesh on M8 and M9, which carry no signals.
-The chip must place one bump for each rail every 40 um over the block, with
-16 um pads, on the grid that the block's IR analysis uses. The sign-off
-configuration lists those source points.
+Each rail has an M9 strap every 20 um.
+
+The block's IR analysis assumes the following bumps, and the chip team must
+confirm them:
+
+- one bump for each rail every 40 um in x and y, with a 16 um pad on M9,
+- VDD bumps centred at (20 + 40i, 20 + 40j) um from the block's lower left
+  corner, and each VSS bump 10 um east and 20 um north of a VDD bump, so
+  that every bump lies over an M9 strap of its own rail,
+- each bump feeding its rail as five points along that strap under its pad.
+
+``scripts/bump_sources.tcl`` writes these points from the final database.
+On the outline of run r01 there are ten bumps a rail over the block.
 
 The block's static drop is at most 3% per rail, measured from its bump pads,
 with 2.5 mW added for each of the eight macros. The drop above the pads

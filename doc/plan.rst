@@ -4,10 +4,11 @@ Toyon-TLD plan
 Toyon-TLD decodes both directions of one x4 scale-up link for the protocol
 analyzer, and the chip carries 16 copies of it, one for each link. The block
 ``toyon_tld`` is flat and built in ASAP7, with core_clk at 1.0625 GHz
-(941.176 ps). It holds about 50,000 standard cells and eight
-``fakeregfile_128x64`` two-port macros. Ports, formats, registers and the
-outcome of each error and reset are specified in the
-`interface <interface.rst>`_. This page gives the structure behind them.
+(941.176 ps). It holds 48,346 standard cells after synthesis (run r01,
+planned about 50,000) and eight ``fakeregfile_128x64`` two-port macros.
+Ports, formats, registers and the outcome of each error and reset are
+specified in the `interface <interface.rst>`_. This page gives the structure
+behind them.
 
 Figures marked (estimate) are calculated here, and each gives way to the
 figure of the run that measures it (first synthesis, placement, clock tree or
@@ -21,29 +22,34 @@ Each direction has a flit unpack, header decoders, address restore and
 record formatter, grouped in ``tld_direction``. The tag tracker, latency
 output, control and timestamp synchronizer serve both directions.
 
-================  =======================  ==========  =====  =========================================
-Unit              Module                   Copies      Cells  Work
-================  =======================  ==========  =====  =========================================
-Flit unpack       ``tld_flit_unpack``      2                  input register, framing, slot map,
-                                                              steering of header slots into D lanes
-Header decode     ``tld_header_decode``    2 x D              fields, bank and row, match vectors
-Address restore   ``tld_addr_restore``     2                  bank schedule, two cache macros,
-                                                              forwarding, parity, valid bits, clear
-Record formatter  ``tld_record_format``    2                  records straight into the output
-                                                              register, short record queue
-Tag tracker       ``tld_tag_tracker``      1                  two tag tables (four macros), write
-                                                              buffers, valid bits, stray and
-                                                              duplicate detection, latency
-Latency output    ``tld_latency_out``      1                  output register of ``lat_*``
-Control           ``tld_control``          1                  APB slave, registers, counters
-Timestamp         ``tld_ts_sync``          1                  capture, synchronizers, Gray to binary
-Enables           ``tld_region_enable``    1                  region resets, five clock enables
-Total at D = 4                                                planned about 50,000 (requirement)
-================  =======================  ==========  =====  =========================================
+================  =======================  ======  ==============  ======================================
+Unit              Module                   Copies  Cells, run r01  Work
+================  =======================  ======  ==============  ======================================
+Flit unpack       ``tld_flit_unpack``      2       4,952 each      input register, framing, slot map,
+                                                                   steering of header slots into D lanes
+Header decode     ``tld_header_decode``    2 x D   2,476 for four  fields, bank position, match vectors
+Address restore   ``tld_addr_restore``     2       4,456 each      bank schedule, two cache macros,
+                                                                   forwarding, parity, valid bits, clear
+Record formatter  ``tld_record_format``    2       3,898 each      waiting headers, record register,
+                                                                   output register
+Tag tracker       ``tld_tag_tracker``      1       7,658           two tag tables (four macros), write
+                                                                   buffers, valid bits, stray and
+                                                                   duplicate detection, latency
+Latency output    ``tld_latency_out``      1       701             output register of ``lat_*``
+Control           ``tld_control``          1       7,512           APB slave, registers, counters
+Timestamp         ``tld_ts_sync``          1       583             capture, synchronizers, Gray to binary
+Enables and top   ``tld_region_enable``    1       328             region resets, five clock enables,
+                                                                   clock muxes and gates, reset
+                                                                   synchronizers, direction top level
+Total at D = 4                                     48,346          planned about 50,000 (requirement)
+================  =======================  ======  ==============  ======================================
 
-The cell column and its total are entered from the first synthesis run at
-D = 4, counted per module before flattening. That count decides whether 4 is
-the value of D nearest the planned 50,000 cells. D = 4 is the built value.
+Run r01 counted the cells of each unit after synthesis, before flattening.
+It does not list the last row on its own, so its 328 cells are the total
+less the units above. D = 4 is kept because 48,346 cells at D = 4 is the
+value nearest the planned 50,000 (run r01). D = 3 would remove one decoder
+per direction, about 620 cells each, and add the second-pass logic, which
+moves the count away from the plan.
 
 Macros, clock gates, clock muxes and synchronizers are used only through
 their wrappers: ``tld_sram_128x64`` (the macro with one clock gate on each
@@ -56,39 +62,47 @@ Pipeline
 Cycle 0 is the cycle in which beat 3 of a flit is at the port. Each row gives
 the cycle in which a register stage holds its data.
 
-=======  ========================================================  ============================
-Cycle    Register stage                                            Placed in
-=======  ========================================================  ============================
-1        input register holds beat 3                               north band, free clock
-2        lane registers complete                                   decode region
-3        decode registers, match vectors, cache valid bits         decode region
-4 to 7   cache access, one per bank a cycle, lookups first         beside the cache macros
-6, 7     read data registers                                       beside the cache macros
-8        resolve register (restored addresses, parity results)     decode region
-9 to 12  output register ``rec_x_*``, one record a cycle           north band
-=======  ========================================================  ============================
+========  =====================================================  ==========================
+Cycle     Register stage                                         Placed in
+========  =====================================================  ==========================
+1         input register holds beat 3                            north band, free clock
+2         lane registers complete                                decode region
+3         decode registers, bank positions, match vectors        decode region
+4 to 7    access registers, one access per bank a cycle          beside the cache macros
+6 to 9    read data registers                                    beside the cache macros
+7 to 10   restored address of the lookup at bank position p,     decode region
+          from cycle 7 + p (a forwarded one from cycle 7)
+7 to 10   waiting headers, header j at the head in cycle 7 + j   record region, north centre
+8 to 11   record register                                        record region, north centre
+9 to 12   output register ``rec_x_*``, one record a cycle        north band
+========  =====================================================  ==========================
 
-A flit without bank contention (at most two lookups in one bank) has its
-records on the port in cycles 9 to 12. With three lookups in one bank they
-leave in 10 to 13, and with four in 11 to 14. Records leave in order, so a
-flit behind a fully contended flit slips by at most two cycles and still
-leaves by cycle 14. At one flit per four cycles the port carries four records
-in four cycles, and the slip stays at two cycles until a gap or a shorter
-flit absorbs it.
+Records of every flit leave in cycles 9 to 12, also with four lookups in one
+bank. Each bank serves a flit's lookups first, in header order, so the bank
+position p of a lookup is never later than its header index j. Its address
+is then restored by cycle 7 + j, when its header reaches the head of the
+waiting headers. Whole flits are at least four cycles apart and hold at most
+four headers, so the records of two flits never meet. There is no record
+queue and no slip.
 
-The tag path starts from the lane registers. Header i of a flit moves as
-follows.
+The tag path does not wait for the decode. Header 0 leaves its lane register
+in cycle 2, and headers 1 to 3 leave their decode registers, which still hold
+the lanes as received, in cycles 3 to 5. Header i of a flit moves as follows.
 
 =======  ===================================================================
 Cycle    Tag path of header i
 =======  ===================================================================
-2 + i    kind, tag, stream and opcode leave the lane registers
-3 + i    tag event register in the tag region. The event acts, a request
-         enters its table's write buffer, and a response's read address is
-         sampled at the edge that ends the cycle.
+2 + i    kind, tag, stream, opcode and stamp leave lane register 0 (header
+         0) or decode register i
+3 + i    tag event register in the tag region. A table clear from the
+         other direction, the response and the request act on the valid
+         bits in that order. A response's read address is sampled at the
+         edge that ends the cycle, and a request enters its table's write
+         buffer.
 4 + i    macro read data, buffered write goes to the macro
-5 + i    read data register, with the bypass word and its match bit
-6 + i    selected word, parity check, latency subtraction and saturation
+5 + i    read data register, with the bypass word and the selection. The
+         selected word, its parity check and the 48-bit subtraction follow.
+6 + i    result register, then saturation
 7 + i    result in its direction's half of ``lat_data``
 =======  ===================================================================
 
@@ -134,28 +148,52 @@ read.
 - A lookup that follows an install to the same stream and entry in the same
   flit takes that install's address through the match vector. The vector is
   computed in cycle 3 from the stream and entry fields alone and names the
-  latest such install. The forwarded address wins over the macro's word.
-- The resolve stage is a one-hot AND-OR of registered data (read data
-  registers and install addresses). No macro output feeds logic before a
-  register, which cuts the long same-flit chain across both banks.
-- Valid bits are read and updated at the decode stage in header order. An
-  earlier install in the same flit makes a later lookup valid.
+  latest such install. A forwarded lookup keeps its bank slot, so the
+  schedule never depends on the data, but it does not read the macro.
+- The restored address registers load only from registered data (read data
+  registers and the install addresses in the decode registers). No macro
+  output feeds logic before a register, which cuts the long same-flit chain
+  across both banks.
+- A lookup reads its valid bit together with its macro address, and an
+  install sets its bit at the edge that ends its access cycle. Because the
+  lookups of a bank go first, a lookup never sees a later install of its own
+  flit, and an earlier one reaches it through the match vector.
 
-A header that could have been an install can be lost: a dropped flit, a
-framing error, a reserved flit type, or a slot map with more than four marks.
-All 256 valid bits of that direction are then cleared after the lost flit's
-decoded headers and before the next flit's. A lookup to a cleared entry is
-flagged unresolved, and a stale address with good parity cannot reach a
-record. The clear needs one edge, and the next flit's decode stage is at
-least four cycles away.
+A header that could have been an install can be lost: a framing error, a
+reserved flit type, a slot map with more than four marks, or a flit lost or
+replayed before the port, which shows as a sequence error. The first whole
+flit after a core reset or a framing error has no sequence number to be
+checked against and is treated like a sequence error, without counting one.
+Every such loss clears all 256 valid bits of its direction at one edge:
+
+- a reserved type or more than four marks, at the edge that ends cycle 7 of
+  that flit, after its last install,
+- a sequence error or the first whole flit, at the edge that ends cycle 3
+  of that flit, before its first lookup reads,
+- a framing error, at the edge that ends cycle p + 6, where p is the cycle
+  of the offending beat (or of ``flit_x_valid`` low) at the port. This is
+  after the installs of the whole flit before it and before the first
+  lookup of the flit after it.
+
+A clear that meets an install on one edge wins. A lookup to a cleared entry
+is flagged unresolved, and a stale address with good parity cannot reach a
+record. In the RTL the clear request passes a four-stage pipe, and a
+sequence clear skips the first three stages and is loaded into the last at
+the edge that ends cycle 2. The pipe's third stage also gives the table
+clear of the other direction, which the tag tracker registers like a tag
+event. The table clear therefore acts in the cycle whose last edge clears
+the cache, which is the cycle that the interface states for each cause.
 
 Tag tracker and write buffer
 ----------------------------
 
 Table A holds the requests of direction A and is read by responses of
 direction B, and table B the reverse. Each table is two macros banked by
-``tag[0]``, with 256 valid flops. A table sees at most one request and one
-response a cycle, and they act response first.
+``tag[0]``, with 256 valid flops. A table sees at most one request, one
+response and one table clear a cycle. The clear acts first, then the
+response, then the request, so a response in the cycle of a clear is stray
+and a request in that cycle stays valid. A clear touches only the valid
+bits.
 
 - A response samples its read address at the edge that ends its event cycle,
   clears the valid bit and gives a result. A clear valid bit counts as
@@ -273,12 +311,14 @@ these registers to the gates at the trunk taps is about 60 um long, and the
 gate's clock arrives about 130 ps before the leaves. With about 65 ps of
 enable setup on the ICG and about 15 ps of OCV on the clock paths that the
 two do not share, the path has 941 - 130 - 28 - 100 - 65 - 15 = 603 ps for
-its wire (estimate). Placement timing checks it first.
+its wire (estimate). Run r01 gives +625 ps at placement with ideal clocks,
+or about +495 ps with the gate's clock taken 130 ps early.
 
-About 1,250 of some 13,000 core flops are free-running (estimate): the input
-registers (1,028), the timestamp synchronizer and binary register (96), the
-enable, reset and CDC registers. The 85% target holds while the core has at
-least 1,250 / 0.15 = 8,300 flops. The first synthesis run gives the count.
+Run r01 counts 10,231 core flops, of which 8,994 (87.9%) are behind a
+regional gate and 1,237 are free-running: the input registers (1,028), the
+timestamp synchronizer and binary register (96), and the enable, reset and
+CDC registers. The 85% target holds while the core has at least
+1,237 / 0.15 = 8,250 flops.
 
 The macro clocks are gated a second time inside ``tld_sram_128x64``, each
 port by its access, which matters for power (see Power grid).
@@ -287,8 +327,12 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous inputs. Each passes through
-a ``tld_reset_sync`` in its domain and then through one free-running
-register per region, and the flops that need a reset use it synchronously.
+a ``tld_reset_sync`` in its domain, and the core reset then through one
+free-running register per region. The flops that need a reset use it
+synchronously. The kit's scan flops have no asynchronous reset, so the raw
+input reaches only the D input of the synchronizer's first stage, and a
+reset acts only while its clock runs.
+
 Wide data registers have no reset, except the output registers, which the
 interface requires to read 0 after reset. The ts_clk domain has no reset, and
 neither have the timestamp synchronizer and binary register, so the first
@@ -326,14 +370,21 @@ Each bound is a ``set_max_delay -ignore_clock_latency`` with
 Scan
 ----
 
-Scan is full. Scan flops (SDFH, QN only, so chains invert) replace the plain
-flops after synthesis, and the chains are stitched in placement order. The RTL
-declares the scan ports and ties ``scan_out`` to 0. A chain stays within one
-clock domain and does not end on a synchronizer's first stage.
-``scan_in[13:0]`` and ``scan_out[13:0]`` carry 14 core chains, bit 14 the APB
-chain and bit 15 the ts_clk chain. At 1,000 flops a chain the core can hold
-14,000 flops, and about 13,000 give chains of about 930 (estimate), 9.3 us a
-load at 100 MHz.
+Scan is full. Scan flops (SDFH) replace the plain flops after synthesis,
+and the chains are stitched in placement order. The SDFH has only a QN
+output, so a chain inverts at every flop. The RTL declares the scan ports
+and ties ``scan_out`` to 0. A chain stays within one clock domain and does
+not end on a synchronizer's first stage.
+
+There are 16 chains: 14 core chains, one APB chain and one ts_clk chain. The
+stitching takes the domains in name order, so ``scan_in[0]`` and
+``scan_out[0]`` carry the APB chain, bits 1 to 14 the core chains and bit
+15 the ts_clk chain. The core domain is cut into 14 chains of equal length
+under the limit of 1,000 flops. The 10,231 core flops of run r01 give
+about 731 flops a chain, 7.3 us a load at 100 MHz. The stitching writes
+each chain's flops in shift order to ``scan_chains.txt`` in the flow
+reports, and the scan shift simulation (``make scan-shift``) passes a
+walking one and random data through all 16 chains of the placed netlist.
 
 In shift all clock roots run on scan_clk, and all clock gates are on,
 because the ICG test enable is ``scan_en``. The macro port gates open too, so
@@ -353,20 +404,41 @@ Area (estimate)                                                um2
 eight macros at 8.36 x 33.6 um                                 2,250
 core at 53%, (4,740 + 2,960 + 2,250) / 0.53                    18,770
 outline, 2:1                                                   about 194 x 97 um
-outline from the first synthesis run
 =============================================================  ==================
 
 The flops are counted as scan flops from the start, and scan insertion does
-not raise the utilization. The final outline is entered in the last row from
-the first synthesis run, and the sizes below scale with it.
+not raise the utilization. The flow sizes the core from the area of the
+synthesized cells and macros at 53%, rounds it up to whole rows of ten
+sites a row so that it stays 2:1, and adds a margin of 4.32 um east and west
+and 2.16 um north and south. The outline therefore follows each synthesis.
+
+====================================  ====================
+Outline, run r01                      um
+====================================  ====================
+die                                   198.72 x 99.36
+core                                  190.08 x 95.04
+utilization at the floorplan          53.1%
+====================================  ====================
+
+The estimate of 13,000 flops was high (run r01 has 10,231 core flops), so
+the core came out about 2% narrower than the 194 um estimated. The sizes
+below are for the outline of run r01.
 
 North edge. The five wide groups hold 1,671 signals, and core_clk brings the
-edge to 1,672 pins. A 194 um edge has 4,040 M5 tracks (48 nm pitch) and
-3,030 M7 tracks (64 nm pitch). The pins need an average pitch of 194 / 1,672
-= 0.116 um along the edge, or 0.232 um on each layer when they alternate,
-which is one track in 4.8 on M5 and one in 3.6 on M7. Packed at one pin in
-two tracks they would need about 92 um. The edge length is set by area, not by
-pins. The north band carries no power straps on M5 or M7.
+edge to 1,672 pins. The 198.72 um edge has 4,140 M5 tracks (48 nm pitch)
+and 3,105 M7 tracks (64 nm pitch). The pins are spread from the core_clk pin
+at the centre with 2 um kept free at each corner, at a pitch of
+(99.36 - 2) / 837 = 0.116 um, or 0.233 um on each layer when they
+alternate. That is one track in 4.8 on M5 and one in 3.6 on M7. Even at one
+pin in two tracks, M7 would need only about 107 um. The edge length is set
+by area, not by pins. The north band carries no power straps on M5 or M7.
+
+Within each bus the highest bit is at the west end, and a bus's valid and
+first pins follow its bit 0 (``flow/pins.tcl``). West to east the edge holds
+``flit_a_*``, ``rec_a_*``, ``lat_data[127:64]``, core_clk,
+``lat_data[63:0]`` with ``lat_valid``, ``rec_b_*`` and ``flit_b_*``. Note
+that ``lat_data[127:64]``, direction B's half, therefore lies west of
+``lat_data[63:0]``, on direction A's side of the clock pin.
 
 Under the pins, the north band holds the 1,671 port registers (about 610 um2
 as SDFH) and their port buffers, about 7 um deep at 53% (estimate). Direction
@@ -382,10 +454,10 @@ table B near 60% and cache B near 80%. The tag tracker sits at the south
 centre between its macros.
 
 - A pair is 16.7 um wide, and with a 6 um channel on each pin side it takes
-  28.7 um. Pair centres 39 um apart leave about 10 um of logic between the
-  channels of neighbouring pairs, and 24 um at each end.
-- The row is 33.6 um tall (35% of the height). The four pairs with their
-  channels take 115 um of its 194 um.
+  28.7 um. Pair centres 38.0 um apart leave about 9.3 um of logic between
+  the channels of neighbouring pairs, and 23.7 um at each end.
+- The row is 33.6 um tall (35% of the core height). The four pairs with
+  their channels take 115 um of the 190 um core width.
 - A channel (6 x 33.6 = 202 um2) holds the hold buffers of the macro's 80
   switching inputs (about five each, about 30 um2), the 64 read data flops
   and about 80 address and write data flops (about 52 um2), about 40% in all
@@ -400,9 +472,21 @@ Power grid
 The rails are on M1 and M2, and the main mesh is on M8 (horizontal) and M9
 (vertical). M8 and M9 carry no signals. M5 straps over each macro reach its
 M4 supply stripes. Over the north band the mesh reaches the rails by via
-stacks alone. The block is fed on M9 from the chip's bumps, one bump for each
-rail at a 40 um pitch. Sign-off models each bump as points along the M9
-straps of its rail under its 16 um pad.
+stacks alone. Each rail has an M9 strap every 20 um.
+
+The block is fed on M9 from the chip's bumps. The IR analysis assumes this
+bump model, which the chip team must confirm:
+
+- each rail has one bump every 40 um in x and y, with a 16 um pad on M9,
+- the VDD bumps are centred at (20 + 40i, 20 + 40j) um from the block's
+  lower left corner, and the VSS bumps 10 um east and 20 um north of them,
+  so that each bump lies over an M9 strap of its own rail,
+- each bump feeds its rail as five points along that strap under the pad,
+  4 um apart.
+
+``scripts/bump_sources.tcl`` writes these points from the final database,
+and stops if a bump has no strap of its rail under its pad. On the outline
+of run r01 that gives ten bumps a rail.
 
 The static drop is at most 3% per rail, 18.9 mV at 0.63 V, with 2.5 mW for
 each macro, which sign-off adds to the macro's Liberty power.
