@@ -322,9 +322,13 @@ bit. Headers act on it one at a time in header order, flit after flit:
 All entries are invalid after a core reset. All entries of a direction are
 also made invalid whenever that direction may have lost a header that could
 have been an install: after a framing error, a flit of reserved type, a flit
-with more than four marked slots, or a flit whose sequence number shows that
-flits were lost before the block. After a sequence error the clear takes
-effect before the headers of the flit that showed it. In the other cases it
+with more than four marked slots, or a flit whose sequence number is not one
+more than the previous flit's (a flit was lost or replayed before the block).
+The first whole flit after a core reset or a framing error has no sequence
+number to be checked against, so a flit lost just before it cannot be seen.
+That flit clears in the same way as a sequence error, without counting one.
+After a sequence error, and for that first flit, the clear takes effect
+before the headers of the flit that showed it. In the other cases it
 takes effect after the headers of that flit that were decoded and before the
 next flit's headers. A lookup is therefore either resolved to the sender's
 latest install or marked unresolved, never given a stale address.
@@ -367,8 +371,9 @@ cycle k, before the tag events that act in cycle k:
      - Cycle k of the table clear
    * - flit of reserved type, or more than four marked slots
      - c + 7, where c is that flit's cycle 0
-   * - sequence error
-     - c + 3, where c is the cycle 0 of the flit that shows it
+   * - sequence error, or the first whole flit after a core reset or a
+       framing error
+     - c + 3, where c is the cycle 0 of that flit
    * - framing error
      - p + 6, where p is the cycle in which the offending beat is at the
        port, or the first cycle with ``flit_x_valid`` low in an open flit
@@ -448,7 +453,7 @@ Errors
    * - sequence number not one more (mod 256) than the previous flit's
      - flit decoded, sequence error counted, cache cleared before the flit's
        headers act; the first flit after a reset or a framing error is not
-       checked
+       checked, and clears as if it had a sequence error
    * - lookup to an invalid entry
      - record flagged unresolved, counted
    * - cache or table entry with bad parity

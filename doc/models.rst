@@ -11,10 +11,8 @@ the verifiers with ``cc -O2 -mcx16``, runs each for at most five minutes on
 at most four threads, and keeps sources, verifiers and logs in
 ``build/model/``. It runs outside CI.
 
-The two rules that the messages model found missing are now part of the
-interface specification, and the models run with them in place. A third
-gap, found while the model was brought in line with the specification's
-wording, is still open (see "Open finding" below).
+The three rules that the messages model found missing are now part of the
+interface specification, and the models run with them in place.
 
 Results of our last run (rumur 2025.02.02, 11 min 38 s for the whole target
 including compilation):
@@ -54,7 +52,7 @@ including compilation):
      - under 1 s
      - no error
 
-Each run under "Planted faults" below takes at most 19 s on one
+Each run under "Planted faults" below takes at most 20 s on one
 thread.
 
 Messages model
@@ -79,9 +77,10 @@ whatever the decoder loses. The decoder can lose a flit in these ways:
 
 The decoder follows the specification's rules as worded. A loss on a
 direction clears that direction's cache and the other direction's table.
-The clear of a sequence error acts before the flit's headers, and the other
-clears act after the headers of the flit that were decoded. A whole flit is
-checked unless it is the first after a reset or a framing error.
+The first whole flit after a reset or a framing error is not checked and
+clears as a sequence error does. These two clears act before the flit's
+headers, and the other clears act after the headers of the flit that were
+decoded.
 
 Each message is checked when the decoder acts on it:
 
@@ -121,9 +120,11 @@ Addresses are picked freely, but never the value an entry already holds.
 Generations of a tag are counted modulo 2, which is enough because a result
 two generations old implies a reachable state where the result one
 generation old is given. The model starts with the decoder in step with the
-link. With the proposed clear of an unchecked flit in place, an unchecked
-flit behaves exactly as one out of sequence, so the model keeps one value
-for both.
+link. With the clear of an unchecked flit in place, an unchecked flit
+behaves exactly as one out of sequence, so the model keeps one value for
+both. The source leaves that clear out (constant ``UNCHECKED_CLEAR`` is
+false), and ``make model`` switches it on for every messages run except
+the planted fault ``messages_no_unchecked_clear``.
 
 Pipeline model
 --------------
@@ -199,9 +200,9 @@ direction never has two tag events in one cycle, which the tracker unit
 assumes.
 
 The unit allows a sequence error on every whole flit, which also covers
-the proposed clear of an unchecked flit. It leaves out tags and tables
-(the tracker unit takes any placement of clears), core reset and the value
-of the sequence number.
+the clear of an unchecked flit at c + 3. It places the table clears but
+leaves out tags and table contents (the tracker unit takes any placement of
+clears), core reset and the value of the sequence number.
 
 Decisions
 ^^^^^^^^^
@@ -243,13 +244,14 @@ What the models found
 ---------------------
 
 The pipeline model found no fault in the planned restore and tag
-pipelines. The messages model found two rules missing from the interface
-specification as first written. Both are now adopted in the specification
-(sections "Address restore", "Tag tracking and latency results" and
-"Errors"). Each counterexample is now a directed test in the testbench's
-run ``model_cases``, on both directions where the rule applies to both, and
-the runs ``messages_no_sequence_clear`` and ``messages_no_table_clear``
-take each rule out again and must fail.
+pipelines. The messages model found three rules missing from the interface
+specification as first written. All three are now adopted in the
+specification (sections "Address restore", "Tag tracking and latency
+results" and "Errors"). Each counterexample is now a directed test in the
+testbench's run ``model_cases``, on both directions where the rule applies
+to both, and the runs ``messages_no_sequence_clear``,
+``messages_no_table_clear`` and ``messages_no_unchecked_clear`` take each
+rule out again and must fail.
 
 Rule 1, adopted. A sequence error clears the direction's cache before that
 flit's headers. Without it a replayed flit or a flit lost before the port
@@ -290,7 +292,9 @@ invalidates the other direction's table, in the cycle given by the
 specification's table of clear cycles. Without it, a lost response followed
 by a lost request that reuses the tag pairs the next response with the
 older request. Requests outstanding at a loss end as stray responses. The
-directed test "model case lost response":
+directed test "model case lost response" loses the response on B in a flit
+of reserved type, because the first whole flit after a framing error on B
+would clear table A by rule 3 and hide rule 2:
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +308,9 @@ directed test "model case lost response":
      - table A tag 7 valid
      - same
    * - 2
-     - B: response tag 7, broken by ``flit_b_valid`` low after two beats
-     - dropped, framing error, table A cleared six cycles after the low
-       cycle
-     - dropped, framing error
+     - B: response tag 7 in a flit of reserved type
+     - no headers, format error, table A cleared in cycle c + 7
+     - no headers, format error
    * - 3
      - A: request reusing tag 7, broken after three beats
      - dropped, framing error, cache A and table B cleared
@@ -326,25 +329,27 @@ reserved flit types in place of the framing errors. The cycle of the clear
 is covered by the directed test "table clear cycle", run for every cause of
 the specification's table on each direction. A request on the other
 direction acting in cycle k - 1 must end stray, and one acting in cycle k
-must give a result. These are the cases that the tracker and clear timing
-units check exhaustively.
+must give a result. After a stray beat or ``flit_x_valid`` low, the next
+whole flit of the direction clears the table again before any of its
+responses, so there the test sends a second request to each tag instead
+and expects exactly one duplicate, from the tag of cycle k. These are the
+cases that the tracker and clear timing units check exhaustively.
 
-Open finding
-------------
-
-The specification leaves the first whole flit after a core reset or a
-framing error unchecked, and that flit clears nothing. A flit lost before
-the port in that window is then never seen, so rule 2 does not fire for it.
-``messages_as_specified`` runs the model with the specification's wording
-and fails with this shortest trace:
+Rule 3, adopted. The first whole flit after a core reset or a framing
+error has no sequence number to be checked against, so a flit lost just
+before it cannot be seen and rule 2 does not fire for it. That flit now
+clears as a sequence error does, without counting one: its direction's
+cache before its headers and the other direction's table in cycle c + 3.
+The directed test "model case unchecked flit after a core reset" follows
+the shortest trace of ``messages_no_unchecked_clear``:
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Flit
-     - As specified
-     - With the proposed rule
+     - Expected
+     - Without the rule
    * - 0
      - A, first flit after a core reset: request tag 7
      - table A tag 7 valid (cycle 3)
@@ -354,38 +359,39 @@ and fails with this shortest trace:
      - nothing seen
      - same
    * - 4
-     - A, sequence 2, reserved type (it carried a request reusing tag 7)
+     - A, reserved type (it carried a request reusing tag 7)
      - format error, cache A cleared, table B cleared in cycle 11
      - same
-   * - 8
+   * - 16
      - B, first whole flit after the reset: response tag 7
-     - not checked, latency result in cycle 15 against the stamp of the
-       flit at cycle 0
-     - table A cleared in cycle 11, stray counted, no result
+     - table A cleared in cycle 19, stray counted, no result
+     - latency result against the stamp of the flit at cycle 0
 
-A framing error on B in place of the reset gives the same result. We
-propose that the first whole flit after a reset or a framing error clears
-as a sequence error does, without counting one: the direction's cache
-before the flit's headers and the other direction's table in cycle c + 3.
-The cache clear changes nothing, since the direction has decoded nothing
-since its last clear. The cost is that requests decoded on the other
-direction between the reset or framing error and that flit end as stray
-responses. A null flit on the direction ends the window. The run
-``messages`` includes the proposed rule (constant ``UNCHECKED_CLEAR``) and
-passes, and the clear timing unit already allows a clear at c + 3 on every
-whole flit. Until the rule is adopted, ``messages_as_specified`` is kept
-among the planted faults so that ``make model`` shows the gap, and no
-directed test can cover it, because the reference model follows the
-specification. The RTL (``tld_flit_unpack``) follows the specification as
-written.
+"model case unchecked flit after framing on B" is the same with a stray
+beat on B in place of the reset, one cycle before A's first flit, so that
+the framing clear of table A acts before the request. Both cases then send
+a whole request and response pair to tag 7, which must give a result. The
+test "unchecked flit clear cycle", after a core reset and after a framing
+error on each direction, puts requests of the other direction in cycles
+c + 2 and c + 3 of the unchecked flit and answers them in the next flit,
+which is checked. The first must end stray and the second give a result.
+
+The cache clear changes nothing by itself, since the direction has decoded
+nothing since its last clear. The cost is that requests decoded on the
+other direction between the reset or framing error and that flit end as
+stray responses. A null flit on the direction ends the window. The table
+clear of a framing error is now followed by the one of the unchecked flit
+before any response of that direction can read the table, so it shows only
+in the other direction's ``DUPLICATES`` count.
 
 Planted faults
 --------------
 
 Each check was seen to fail on a planted fault. ``make model`` makes the
 faulty copy with ``sed`` in ``build/model/`` and passes only when the
-expected error is reported. The messages faults are made from the model
-with the proposed rule in place.
+expected error is reported. The messages faults other than
+``messages_no_unchecked_clear`` are made from the model with rule 3 in
+place.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +399,9 @@ with the proposed rule in place.
    * - Run
      - Fault
      - Error reported, shortest trace
-   * - ``messages_as_specified``
-     - the specification as written (see "Open finding")
-     - latency result paired with another request
+   * - ``messages_no_unchecked_clear``
+     - rule 3 taken out
+     - latency result paired with another request, as in rule 3
    * - ``messages_no_table_clear``
      - rule 2 taken out
      - latency result paired with another request, as in rule 2

@@ -6,10 +6,8 @@ MODEL_CC      := cc -std=c11 -O2 -mcx16
 # The runs under MODEL_MUST_FAIL plant a known fault and pass only when the
 # model reports the expected error. They search on one thread without
 # symmetry reduction, so their logs hold the shortest trace with plain names.
-# messages_as_specified is the interface specification as it stands, which
-# leaves the flit after a reset or a framing error unchecked with no clear.
 MODEL_MUST_PASS := messages restore tracker clears
-MODEL_MUST_FAIL := messages_as_specified messages_no_table_clear \
+MODEL_MUST_FAIL := messages_no_unchecked_clear messages_no_table_clear \
                    messages_no_sequence_clear messages_no_cache_clear \
                    restore_late_installs tracker_no_bypass \
                    tracker_clear_after_events tracker_clear_after_response \
@@ -19,10 +17,10 @@ MODEL_MUST_FAIL := messages_as_specified messages_no_table_clear \
 
 # SOURCES AND EDITS
 messages_source                    := model/tld_messages.m
-messages_edit                      := -e 's/^  UNCHECKED_CLEAR: false;/  UNCHECKED_CLEAR: true;/'
-messages_as_specified_source       := model/tld_messages.m
-messages_as_specified_edit         := -e ''
-messages_as_specified_expect       := latency result pairs a response with another request
+messages_edit                      := -e ''
+messages_no_unchecked_clear_source := model/tld_messages.m
+messages_no_unchecked_clear_edit   := -e 's/^  UNCHECKED_CLEAR: true;/  UNCHECKED_CLEAR: false;/'
+messages_no_unchecked_clear_expect := latency result pairs a response with another request
 messages_no_table_clear_source     := model/tld_messages.m
 messages_no_table_clear_edit       := $(messages_edit) \
                                       -e 's/^  LOSS_CLEARS_TABLE: true;/  LOSS_CLEARS_TABLE: false;/'

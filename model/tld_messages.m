@@ -6,7 +6,7 @@ const
   HEADERS: 2;                 -- headers a flit
   DEPTH: 2;                   -- flits in flight a direction
   SEQUENCE_CLEAR: true;       -- a sequence error clears as a lost flit does
-  UNCHECKED_CLEAR: false;     -- the unchecked flit after a reset or framing error clears too
+  UNCHECKED_CLEAR: true;      -- the unchecked flit after a reset or framing error clears too
   LOSS_CLEARS_TABLE: true;    -- a lost flit also clears the table its responses read
 
 type

@@ -304,9 +304,13 @@ package tld_ref_model;
       f.last_record_cycle = -1;
       flits.push_back(f);
 
+      // The first whole flit after a reset or a framing error has nothing to be checked
+      // against, so a flit lost just before it is assumed and cleared for, uncounted.
       counter[d][FLITS]++;
       next_sequence = last_sequence[d] + 8'd1;
-      if (sequence_known[d] && sequence_number != next_sequence) begin
+      if (!sequence_known[d]) begin
+        lose_headers(d, cycle + 3);
+      end else if (sequence_number != next_sequence) begin
         counter[d][SEQUENCE_ERRORS]++;
         lose_headers(d, cycle + 3);
       end

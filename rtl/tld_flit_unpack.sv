@@ -183,6 +183,7 @@ module tld_flit_unpack #(
   // WHOLE FLIT
   logic lanes_full;                    // cycle 2 of a whole flit
   logic sequence_flag;
+  logic resync_flag;                   // first whole flit after reset or framing error
 
   always_ff @(posedge decode_clk) begin
     if (decode_rst)
@@ -190,12 +191,15 @@ module tld_flit_unpack #(
     else
       lanes_full <= complete;
     sequence_flag <= sequence_error;
+    resync_flag <= complete & unchecked;
   end
 
   // A sequence error clears the cache before the flit's own headers, so it
   // skips the four-cycle clear request. It waits for the whole flit because
   // a broken flit is not checked and takes the framing error's clear instead.
-  assign sequence_clear = lanes_full & sequence_flag;
+  // The first whole flit after a reset or a framing error cannot be checked,
+  // so a flit lost just before it would go unseen: it clears as well.
+  assign sequence_clear = lanes_full & (sequence_flag | resync_flag);
 
   // SECOND PASS
   // With D below 4, headers beyond D are decoded in the next four-cycle

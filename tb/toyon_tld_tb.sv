@@ -536,6 +536,14 @@ module toyon_tld_tb;
     apb_chain = 0;
   endtask
 
+  task automatic read_counter(int d, int n, output logic [31:0] value);
+    apb_access(0, counter_address(d, n), 0);
+    if (apb_last_error || apb_last_cycles > CORE_ACCESS_LIMIT)
+      fail($sformatf("counter %s of direction %s: pslverr %b after %0d cycles", counter_name(n), d ? "B" : "A",
+                     apb_last_error, apb_last_cycles));
+    value = apb_last_data;
+  endtask
+
   // A read during traffic returns the count of some cycle of the access. The design counts
   // an event a few cycles after the model does, so the lower bound is taken 40 cycles back.
   task automatic read_counter_in_traffic(int d, int n);
@@ -939,6 +947,8 @@ module toyon_tld_tb;
   endtask
 
   task automatic review_r3_r4_reset();
+    tld_flit release_flit;
+
     stim.headers[0].push_back(stim.install(18, 2, stim.random64(), 8'h33));
     stim.headers[1].push_back(stim.install(18, 2, stim.random64(), 8'h34));
     stim.send(0);
@@ -948,16 +958,29 @@ module toyon_tld_tb;
     wait_cycles(60);
 
     // reset with the link idle; the flit registered at the release edge carries a request
+    // Tag 33 is requested again ahead of any flit on B, so only the reset of table A keeps it
+    // from counting as a duplicate. B's null flit one cycle later clears table A by itself,
+    // after that request and before the request to tag 45, so that the response to tag 45
+    // comes in a checked flit.
     core_reset(10);
     wait_cycles(2);
+    stim.headers[0].push_back(stim.request(19, 8'h33, 1, 1, stim.random64()));
     stim.headers[0].push_back(stim.request(19, 8'h45, 1, 2, stim.random64()));
-    stim.headers[0].push_back(stim.lookup(18, 2));
+    stim.headers[0].push_back(stim.lookup(18, 2, stim.filler_tag()));
     stim.send(0);
+    stim.idle(1, 1);
+    stim.send(1, 4'd0);
     drain();
-    if (model.flit_count[0] == 0 || model.flits[model.flits.size() - 1].beat0_cycle != reset_release_cycle + 2)
+    apb_check(0, counter_address(0, DUPLICATES), 0, 0, 0, '1, CORE_ACCESS_LIMIT,
+              "request to a tag valid before the core reset: counter DUPLICATES of direction A");
+    release_flit = null;
+    foreach (model.flits[i])
+      if (model.flits[i].direction == 0)
+        release_flit = model.flits[i];
+    if (release_flit == null || release_flit.beat0_cycle != reset_release_cycle + 2)
       fail("flit at the release edge was not decoded");
 
-    // responses to the pre-reset requests are stray, the post-reset one gives a result
+    // responses to tags 33 and 34 are stray, the one to tag 45 gives a result
     wait_cycles(100);
     stim.headers[1].push_back(stim.response(8'h33));
     stim.headers[1].push_back(stim.response(8'h45));
@@ -1937,9 +1960,14 @@ module toyon_tld_tb;
     model_replayed_flit();
     model_lost_flit();
     model_lost_response();
+    model_unchecked_flit(0);
+    model_unchecked_flit(1);
     for (int x = 0; x < 2; x++)
       for (int cause = 0; cause < 6; cause++)
         table_clear_cycle(x, cause);
+    for (int x = 0; x < 2; x++)
+      for (int framing = 0; framing < 2; framing++)
+        unchecked_clear_cycle(x, framing);
   endtask
 
   // Sequence 1 installs P, sequence 2 looks it up and installs Q, then sequence 2 comes again
@@ -2001,8 +2029,10 @@ module toyon_tld_tb;
     close_case();
   endtask
 
-  // A request to tag 7, its response lost by framing on B, a request reusing tag 7 lost by
-  // framing on A, then a response to tag 7 on B: stray, since table A was cleared.
+  // A request to tag 7, its response lost in a reserved-type flit on B, a request reusing
+  // tag 7 lost by framing on A, then a response to tag 7 on B: stray, since table A was
+  // cleared. The loss on B is a reserved type and not framing, because the first whole flit
+  // after a framing error would clear table A again by itself.
   task automatic model_lost_response();
     logic [127:0] first_request;
     logic [127:0] second_request;
@@ -2022,8 +2052,8 @@ module toyon_tld_tb;
 
     stim.idle(1, 8);
     stim.headers[1].push_back(stim.response(7));
-    stim.send(1, 4'd1, 2);
-    stim.idle(1, 14);
+    stim.send(1, 4'd2 + 4'(stim.random_below(14)));
+    stim.idle(1, 12);
     stim.headers[1].push_back(stim.response(7));
     stim.send(1);
     expect_record(0, first_request, 4'b0001, "sequence 1 request to tag 7");
@@ -2038,6 +2068,105 @@ module toyon_tld_tb;
     stim.headers[1].push_back(stim.response(7));
     stim.send(1);
     expect_result(1, 7, 1, "response to tag 7 after a whole request", third_request);
+    close_case();
+  endtask
+
+  // After a core reset or a framing error on B, tag 7 is requested on A, its response is
+  // lost before the port, and the request reusing tag 7 comes in a reserved-type flit. The
+  // response to tag 7 in B's first whole flit must then be stray, because that unchecked
+  // flit clears table A in its cycle 3.
+  task automatic model_unchecked_flit(bit framing);
+    logic [127:0] first_request;
+    logic [127:0] reused_request;
+    logic [127:0] third_request;
+
+    if (framing)
+      open_case("model case unchecked flit after framing on B");
+    else
+      open_case("model case unchecked flit after a core reset");
+    first_request = stim.request(5, 7, 1, 2, stim.random64());
+    reused_request = stim.request(6, 7, 1, 3, stim.random64());
+    third_request = stim.request(7, 7, 1, 1, stim.random64());
+
+    // the framing clear of table A acts one cycle before the request
+    if (framing) begin
+      stim.stray_beat(1);
+      stim.idle(0, 1);
+    end else begin
+      core_reset(10);
+      wait_cycles(4);
+    end
+
+    stim.headers[0].push_back(first_request);
+    stim.send(0);
+    stim.headers[0].push_back(reused_request);
+    stim.send(0, 4'd2 + 4'(stim.random_below(14)));
+    stim.align();
+    stim.idle(1, framing ? 4 : 8);
+    stim.headers[1].push_back(stim.response(7));
+    stim.send(1);
+    expect_record(0, first_request, 4'b0001, "request to tag 7");
+    expect_result(1, 7, 0, "response to tag 7 in the first whole flit of B");
+    stim.align();
+    settle_expectations();
+
+    // a whole request and response pair works again
+    stim.headers[0].push_back(third_request);
+    stim.send(0);
+    stim.align();
+    stim.headers[1].push_back(stim.response(7));
+    stim.send(1);
+    expect_result(1, 7, 1, "response to tag 7 after a whole request", third_request);
+    close_case();
+  endtask
+
+  // The first whole flit of x after a core reset or a framing error clears table y in its
+  // cycle c + 3: a request on y acting in c + 2 is cleared, one acting in c + 3 survives.
+  // Responses come in the next flit of x, which is checked.
+  task automatic unchecked_clear_cycle(int x, bit framing);
+    int           y;
+    int           cleared_tag;
+    int           kept_tag;
+    logic [127:0] cleared_request;
+    logic [127:0] kept_request;
+
+    y = 1 - x;
+    cleared_tag = 8'hC0 + 4 * x + 2 * framing;
+    kept_tag = cleared_tag + 1;
+    if (framing)
+      open_case($sformatf("unchecked flit clear cycle, after framing on %s", x ? "B" : "A"));
+    else
+      open_case($sformatf("unchecked flit clear cycle, after a core reset on %s", x ? "B" : "A"));
+
+    // the framing clear acts long before the requests
+    if (framing) begin
+      stim.stray_beat(x);
+      stim.idle(x, 12);
+      stim.align();
+    end else begin
+      core_reset(10);
+      wait_cycles(4);
+    end
+
+    // beat 0 of y one cycle ahead of x puts headers 0 and 1 of y in c + 2 and c + 3
+    cleared_request = stim.request(9, cleared_tag, 1, 3, stim.random64());
+    kept_request = stim.request(10, kept_tag, 1, 3, stim.random64());
+    stim.idle(x, 1);
+    stim.headers[x].push_back(stim.filler());
+    stim.send(x);
+    stim.headers[y].push_back(cleared_request);
+    stim.headers[y].push_back(kept_request);
+    stim.headers[y].push_back(stim.filler());
+    stim.headers[y].push_back(stim.filler());
+    stim.send(y);
+    stim.align();
+    drain();
+
+    stim.headers[x].push_back(stim.response(cleared_tag));
+    stim.headers[x].push_back(stim.response(kept_tag));
+    stim.send(x);
+    expect_result(x, cleared_tag, 0, "request acting in cycle c + 2");
+    expect_result(x, kept_tag, 1, "request acting in cycle c + 3", kept_request);
     close_case();
   endtask
 
@@ -2108,6 +2237,30 @@ module toyon_tld_tb;
     stim.send(y);
     stim.align();
     drain();
+
+    // After a stray beat or valid low the next whole flit of x is unchecked and clears table
+    // y again before its responses, so a second request to each tag shows what survived:
+    // exactly one duplicate, from the kept tag.
+    if (cause == 3 || cause == 5) begin
+      logic [31:0] duplicates_before;
+      logic [31:0] duplicates_after;
+      read_counter(y, DUPLICATES, duplicates_before);
+      stim.headers[y].push_back(stim.request(7, cleared_tag, 1, 3, stim.random64()));
+      stim.headers[y].push_back(stim.request(8, kept_tag, 1, 3, stim.random64()));
+      stim.send(y);
+      drain();
+      read_counter(y, DUPLICATES, duplicates_after);
+      if (duplicates_after - duplicates_before != 1)
+        fail($sformatf("second requests to the tags acting in k - 1 and k counted %0d duplicates, expected 1",
+                       duplicates_after - duplicates_before));
+      stim.headers[x].push_back(stim.response(cleared_tag));
+      stim.headers[x].push_back(stim.response(kept_tag));
+      stim.send(x);
+      expect_result(x, cleared_tag, 0, "response in the unchecked flit after the loss");
+      expect_result(x, kept_tag, 0, "response in the unchecked flit after the loss");
+      close_case();
+      return;
+    end
 
     stim.headers[x].push_back(stim.response(cleared_tag));
     stim.headers[x].push_back(stim.response(kept_tag));
