@@ -51,3 +51,8 @@ runs/%.png: $(BUILD)/flow/%.odb scripts/dump_boxes.tcl scripts/layout_picture.py
 
 .PHONY: pictures
 pictures: runs/placed.png
+
+# BUMP FEED MODEL
+# Regenerate after a change of the power grid; the file is committed.
+signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl
+	ODB=$(BUILD)/flow/floorplan.odb SOURCES=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/toyon_tld.limits.toml"
+include = ["signoff/toyon_tld.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,6 +9,14 @@ stage = "final"
 synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
+
+# POWER
+# The workload's 74% occupancy phase, at the slow corner of the targets.
+[power]
+workload = "test=workload"
+from_ns = "occupancy_start_ns"
+to_ns = "occupancy_end_ns"
+corner = "SS"
 
 [[macro]]
 name = "fakeregfile_128x64"
