@@ -48,3 +48,41 @@ export GLOBAL_PLACEMENT_ARGS  = -skip_initial_place -skip_nesterov_place
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# CORNERS
+# From here on the flow times and repairs both corners: the slow one for
+# setup and the fast one for hold, each with the register file's typical
+# view. Synthesis keeps its single slow corner above.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# clock.tcl places the core clock trunk and names the nets that get a tree.
+# Timing repair after the tree runs in clock_timing.tcl, once the SDC has
+# been read again with the tree built, so that the port delays count from
+# the registers' mean clock arrival.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_timing.tcl
+export FLOW_SDC               = $(SDC_FILE)
+# Clock buffers are SLVT: LVT ones put the slowest region's leaves past
+# the 350 ps insertion limit.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTING
+# route.tcl sets the routing layers (signals M2 to M7, clocks M4 to M7),
+# which detailed routing reads from the database, and route_check.tcl
+# holds back detailed routing while timing is still far off.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
+export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 5
+# Slews after extraction came out up to 5% above the 320 ps limit on nets
+# that global-route repair had passed, so repair keeps a margin.
+export SLEW_MARGIN           = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/finish.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_report.tcl

@@ -8,7 +8,7 @@ FLOW_BUILD    := $(abspath $(BUILD)/flow)
 FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/toyon_tld/base
 FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/toyon_tld/base
 FLOW_RTL      ?= $(sort $(wildcard rtl/*.sv))
-FLOW_CORES    ?= 4
+FLOW_CORES    := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -24,12 +24,19 @@ FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $
 FLOOR_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_flops.tcl flow/pins.tcl \
 	flow/macros.tcl flow/blockages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/scan_chains.tcl flow/supplies.tcl
+CLOCK_SCRIPTS := flow/setup.tcl flow/clock.tcl flow/clock_timing.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/route_check.tcl
+FINISH_SCRIPTS := flow/finish.tcl flow/finish_report.tcl
 
 # STAGES
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final gds
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/routed.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
 	$(ORFS) clean_synth
@@ -47,6 +54,40 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# Global routing stops the stage on any overflow, and route_check.tcl
+# stops it before detailed routing while timing is still far off.
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# The final report runs its timing summary, which the earlier stages skip
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FINISH_SCRIPTS)
+	$(ORFS) do-finish SKIP_REPORT_METRICS=0
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# ECO ROUND
+# Timing repair on the final database with its extracted parasitics, then
+# incremental routing of the touched nets only; writes eco.odb.
+.PHONY: eco
+eco: $(FLOW_BUILD)/final.odb
+	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
+	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$(FLOW_BUILD)/eco.odb
+
 # REPORTS
 # Timing at the slow corner with placement parasitics, the decode enable
 # paths, region guides, Vt mix, a trial global route, and run times.
@@ -54,6 +95,27 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 place-report: $(FLOW_BUILD)/placed.odb
 	$(call FLOW_RUN,scripts/report_place.tcl)
 	$(ORFS) elapsed
+
+# Trunk arrival at the regional gates, insertion delay, skew and the
+# gated share, from the tree onwards; fails on a missed target. The bad
+# input is a copy of the tree with the control branch buffer moved to the
+# far corner of the core.
+.PHONY: clock-report clock-report-final clock-report-fault
+clock-report: $(FLOW_BUILD)/cts.odb
+	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/cts.odb
+
+clock-report-final: $(FLOW_BUILD)/final.odb
+	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef
+
+clock-report-fault: $(FLOW_BUILD)/cts.odb
+	mkdir -p $(FLOW_BUILD)/faults
+	echo 'read_db $(FLOW_BUILD)/cts.odb; set inst [[ord::get_db_block] findInst clock_branch_control_buffer];' \
+	  '$$inst setPlacementStatus PLACED; $$inst setLocation 190000 5000;' \
+	  'write_db $(FLOW_BUILD)/faults/trunk_moved.odb' \
+	  | openroad -no_init -exit > $(FLOW_BUILD)/faults/trunk_moved.log 2>&1
+	! $(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/faults/trunk_moved.odb \
+	  > $(FLOW_BUILD)/faults/report_clock.log 2>&1
+	grep '^FAIL trunk_window_slow' $(FLOW_BUILD)/faults/report_clock.log
 
 # CHECKS
 # The placed database against the mode constraints, the macro rules and

@@ -19,7 +19,10 @@ set ::plan(macro_pairs) {
 # CLOCK TRUNK TAPS
 # The trunk runs from the core clock mux under the core_clk pin at the
 # north centre to the block centre and branches there. Each regional gate sits at its tap, inside its
-# region, and the clock stage places the trunk buffers at these points.
+# region, and the clock stage places the trunk buffers at these points. The
+# two ungated taps in the north band drive the free-running leaves (input,
+# enable and synchronizer registers) of their half, each through one buffer
+# that stands in for a gate.
 set ::plan(trunk_taps) {
   trunk_north   0.50 0.97
   trunk_centre  0.50 0.50
@@ -28,6 +31,8 @@ set ::plan(trunk_taps) {
   tag           0.50 0.30
   record        0.50 0.82
   control       0.07 0.50
+  ungated_a     0.25 0.88
+  ungated_b     0.75 0.88
 }
 set ::plan(clock_root) {0.50 0.99 u_core_clock_mux}
 set ::plan(trunk_gates) {
