@@ -14,7 +14,7 @@ help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, placement, early sign-off"
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make synth | floorplan | place | route | final   physical flow stages"
-	@echo "make signoff   whole sign-off from a clean checkout"
+	@echo "make signoff   flow to GDS, sign-off and our own checks, from a clean checkout"
 
 # FUNCTION
 .PHONY: bench
@@ -56,3 +56,19 @@ pictures: runs/placed.png
 # Regenerate after a change of the power grid; the file is committed.
 signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl
 	ODB=$(BUILD)/flow/floorplan.odb SOURCES=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command and the checks of our own on
+# the signed-off database; every part runs, and any failure fails the target.
+OWN_FINAL := OWN_ODB=$(abspath $(BUILD)/flow/eco.odb)
+
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/toyon_tld || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory vt-check scan-shift $(OWN_FINAL) || status=1; \
+	$(MAKE) --no-print-directory own-faults || status=1; \
+	$(MAKE) --no-print-directory clock-report-final clock-report-fault || status=1; \
+	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
+	exit $$status

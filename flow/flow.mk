@@ -76,17 +76,23 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FINISH_SCRIPTS)
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
-	$(ORFS) do-gds
-	cp $(FLOW_RESULTS)/6_final.gds $@
-
 # ECO ROUND
 # Timing repair on the final database with its extracted parasitics, then
-# incremental routing of the touched nets only; writes eco.odb.
+# incremental routing of the touched nets only; writes eco.odb, which is
+# the database that is streamed and signed off.
 .PHONY: eco
-eco: $(FLOW_BUILD)/final.odb
+eco: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
 	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$(FLOW_BUILD)/eco.odb
+	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$@
+
+# The stream reads the flow's final DEF, which is written from the ECO
+# database first.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco.odb
+	echo 'read_db $<; write_def $(FLOW_RESULTS)/6_final.def' | openroad -no_init -exit > $(FLOW_BUILD)/eco_def.log 2>&1
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # REPORTS
 # Timing at the slow corner with placement parasitics, the decode enable

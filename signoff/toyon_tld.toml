@@ -3,12 +3,13 @@ design = "design.json"
 patience = 3
 
 [vars]
-stage = "final"
+flow = "build/flow"
+stage = "eco"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # POWER
 # The workload's 74% occupancy phase, at the slow corner of the targets.
