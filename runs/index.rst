@@ -9,9 +9,12 @@ standard-cell area without the macros (2,247 um2 for eight).
 Run    Date        Stage reached   WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells       Cell area um2
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 r01    2026-12-22  placement       +110      0         not run   0         --     48,346      7,270 (9,517 with macros)
+r02    2026-12-22  GDS, sign-off   +39       0         +14       0         0      60,094      8,400 (10,647 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
 
 - `r01 <r01_first_placement.rst>`_: first synthesis, floorplan and placement
   at full size, D = 4.
+- `r02 <r02_first_signoff.rst>`_: clock trunk, routing, GDS, ECO round and
+  the first whole sign-off run (full1).
