@@ -516,3 +516,10 @@ D is a parameter of ``toyon_tld``. With D below 4 a flit with more than D
 headers takes a second decode pass in the next four-cycle slot, under the same
 bank schedule. That path must elaborate, but it is not built or verified, and
 its behaviour at the ports under full load is not specified.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 95d1f09, after the first whole sign-off run
+showed no fault in it. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
