@@ -72,3 +72,9 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-report-final clock-report-fault || status=1; \
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
 	exit $$status
+
+# RISK PATHS
+# Setup slack of the review's risk paths on the whole sign-off run's layout
+.PHONY: risk-paths
+risk-paths:
+	SIGNOFF_OUT=$(BUILD)/signoff/toyon_tld openroad -exit -no_init -no_splash scripts/report_risk_paths.tcl

@@ -183,6 +183,22 @@ Murphi run of ``make model``.
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``
-run takes its rule out again and must fail. R2's enable paths have been
-timed only at placement so far (run r01), and R7 is settled only by the
-sign-off IR report.
+run takes its rule out again and must fail. R7 is not settled: the first sign-off
+run (r02, full1) measured 12.9% of static drop against the 3% limit, and the
+item stays open in the pending list.
+
+Setup slack of the risk paths on the routed, extracted layout at SS (run
+r02, full1, ``scripts/report_risk_paths.tcl``):
+
+=====================================  =========
+Path                                   Slack ps
+=====================================  =========
+decode enable A to its gate (R2)       +531.8
+decode enable B to its gate (R2)       +503.9
+same-flit resolve, direction A         +207.5
+same-flit resolve, direction B         +256.4
+response B across to the tracker       +309.3
+response A across to the tracker       +373.4
+latency result to the lat register     +367.4
+``lat_data`` output (R5)               +325.3
+=====================================  =========

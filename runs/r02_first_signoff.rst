@@ -95,3 +95,16 @@ Causes and next fixes:
 
 Not checked in this run: the layout against the current RTL (equiv, rtl,
 gatesim), and hold in shift mode inside the flow.
+
+Risk paths of the design review, setup slack at SS on the layout and
+parasitics of full1 (``scripts/report_risk_paths.tcl``; it reads the
+kit's SS Liberty files, not the sign-off tool's patched copies)::
+
+    same-flit resolve, direction A           207.5 ps  u_direction_a/u_restore/restored_upper[125]$_DFFE_PP_/D
+    same-flit resolve, direction B           256.4 ps  u_direction_b/u_restore/restored_upper[59]$_DFFE_PP_/D
+    response B across to the tracker         309.3 ps  u_tag/event_stamp[0][88]$_DFF_P_/D
+    response A across to the tracker         373.4 ps  u_tag/event_stamp[0][46]$_DFF_P_/D
+    latency result to the lat register       367.4 ps  u_latency/lat_data[35]$_SDFFE_PP0P_/D
+    lat_data output                          325.3 ps  lat_data[114]
+    decode enable A to its gate              531.8 ps  u_gate_decode_a/u_icg/ENA
+    decode enable B to its gate              503.9 ps  u_gate_decode_b/u_icg/ENA
