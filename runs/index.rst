@@ -10,6 +10,7 @@ Run    Date        Stage reached   WNS ps    TNS ps    Hold ps   Overflow  DRC  
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 r01    2026-12-22  placement       +110      0         not run   0         --     48,346      7,270 (9,517 with macros)
 r02    2026-12-22  GDS, sign-off   +39       0         +14       0         0      60,094      8,400 (10,647 with macros)
+r03    2026-12-22  GDS, sign-off   +24       0         +6        0         0      60,114      8,403 (10,650 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -18,3 +19,5 @@ Records:
   at full size, D = 4.
 - `r02 <r02_first_signoff.rst>`_: clock trunk, routing, GDS, ECO round and
   the first whole sign-off run (full1).
+- `r03 <r03_clean_signoff.rst>`_: the flow rebuilt by make on the frozen RTL
+  and the whole sign-off run recorded in ``signoff.csv``.

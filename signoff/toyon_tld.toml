@@ -72,9 +72,9 @@ reason = "read data held by the core side from before the acknowledge until the 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ts_sync.gray_capture", "u_control.time_high"]
+from = ["u_ts_sync.gray_capture", "u_control.*"]
 to = ["scan_out"]
-reason = "tails of the ts_clk and apb_clk scan chains; scan_out is read only in shift, where every chain runs on scan_clk"
+reason = "tails of the ts_clk and apb_clk scan chains, whichever flops placement puts last; scan_out is read only in shift, where every chain runs on scan_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -12,19 +12,20 @@ It is one flat block, `toyon_tld`, in ASAP7 at 1.0625 GHz with eight
 
 ![routed layout](runs/routed.png)
 
-Cells of the routed design by unit (run r02): direction A in blues (dark:
+Cells of the routed design by unit (run r03): direction A in blues (dark:
 flit unpack, light: record formatter), direction B in greens, tag tracker
 red, latency output orange, control purple, clock and repair buffers grey,
 macros dark grey.
 
-**Status: not signed off.** The design is routed to GDS and has had one
-whole sign-off run (r02, run full1, SIGNOFF FAIL). What failed stands in
+**Status: not signed off.** The design is routed to GDS by `make gds` and
+has had a whole sign-off run on that layout (r03, SIGNOFF FAIL), with its
+figures recorded in `runs/signoff.csv`. What fails stands in
 `signoff/pending` with its figure: hold in the shift mode, static IR drop,
-16 supply rail shorts at the macro tops, one slew pin pair, and the
-equivalence, RTL and gate-level checks, which compared a layout one RTL
-change older than the netlist beside it. The RTL is frozen at commit
-95d1f09; a later RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+16 supply rail shorts at the macro tops, one slew pin pair at the core clock
+mux, and the rtl check, which has not been diagnosed yet while equiv and the
+gate-level runs pass. The RTL is frozen at commit 95d1f09; a later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and results
 
@@ -37,19 +38,19 @@ failing test, written in its commit.
 | Starting utilization | 53% | 53.1% | r01 |
 | Outline | 2:1, long edge north | 198.72 x 99.36 um die | r01 |
 | Setup slack at SS, placed, ideal clocks | no worse than -47 ps | +110 ps | r01 |
-| Setup slack at SS, routed, extracted, func | at least 0 | +39 ps | r02 (full1) |
-| Hold slack at FF, func | at least 0 | +14 ps | r02 (full1) |
-| Hold slack in shift | at least 0 | -246 ps at SS | r02 (full1), open |
-| core_clk insertion delay at SS | at most 350 ps | 314 ps | r02 |
-| core_clk skew at the registers, SS / FF | at most 80 ps | 61 / 33 ps | r02 |
-| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 15.4 / 12.4 ps | r02 |
-| Core flops behind a regional gate | at least 85% | 87.9% | r02 |
-| SLVT share of cells | at most 28% | 16.9% at global route | r02 |
-| Static IR drop per rail, 2.5 mW per macro | at most 3% | 12.9% | r02 (full1), open |
-| DRC and LVS | clean | pass | r02 (full1) |
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF FAIL | r02 (full1) |
+| Setup slack at SS, routed, extracted, func | at least 0 | +24 ps | r03 |
+| Hold slack at FF, func | at least 0 | +6 ps | r03 |
+| Hold slack in shift | at least 0 | -238 ps at SS | r03, open |
+| core_clk insertion delay at SS | at most 350 ps | 322 ps | r03 |
+| core_clk skew at the registers, SS / FF | at most 80 ps | 71 / 35 ps | r03 |
+| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 15.3 / 12.3 ps | r03 |
+| Core flops behind a regional gate | at least 85% | 87.9% | r03 |
+| SLVT share of cells | at most 28% | 17.1% placed | CI run of commit 76b88d0 |
+| Static IR drop per rail, 2.5 mW per macro | at most 3% | 13.2% | r03, open |
+| DRC and LVS | clean | pass | r03 |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF FAIL | r03 |
 
-Run r01 used the RTL of commit f408d64 and run r02 that of commit d0fc8d8.
+Run r01 used the RTL of commit f408d64, run r02 that of commit d0fc8d8 and run r03 the frozen RTL of commit 95d1f09 with the flow of commit 76b88d0.
 The block is flat, so its sign-off timing is its flat timing. Power and IR
 drop rest on the SRAM's typical-only Liberty and are estimates.
 
