@@ -54,8 +54,8 @@ pictures: runs/placed.png
 
 # BUMP FEED MODEL
 # Regenerate after a change of the power grid; the file is committed.
-signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl
-	ODB=$(BUILD)/flow/floorplan.odb SOURCES=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl flow/setup.tcl
+	FLOW_DIR=flow ODB=$(BUILD)/flow/floorplan.odb SOURCES=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command and the checks of our own on

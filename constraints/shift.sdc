@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan flop's Liberty states its D checks under !SE and once more
+# without a condition, so the functional D inputs stay endpoints in shift
+# despite the case analysis of scan_en. Hold between trees that share
+# scan_clk only in this mode (ts_clk captures into the core synchronizers)
+# is therefore repaired in shift by the flow's shift hold stage.
+
 # ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]

@@ -425,13 +425,12 @@ the core came out about 2% narrower than the 194 um estimated. The sizes
 below are for the outline of run r01.
 
 North edge. The five wide groups hold 1,671 signals, and core_clk brings the
-edge to 1,672 pins. The 198.72 um edge has 4,140 M5 tracks (48 nm pitch)
-and 3,105 M7 tracks (64 nm pitch). The pins are spread from the core_clk pin
-at the centre with 2 um kept free at each corner, at a pitch of
-(99.36 - 2) / 837 = 0.116 um, or 0.233 um on each layer when they
-alternate. That is one track in 4.8 on M5 and one in 3.6 on M7. Even at one
-pin in two tracks, M7 would need only about 107 um. The edge length is set
-by area, not by pins. The north band carries no power straps on M5 or M7.
+edge to 1,672 pins. The 199.26 um edge has 4,150 M5 tracks (48 nm pitch)
+and 3,113 M7 tracks (64 nm pitch). The pins are spread from the core_clk pin
+at the centre with 2 um kept free at each corner and each power column
+skipped (see Power grid), at about 0.1 um of free edge apart, or 0.2 um on
+each layer when they alternate. That is one track in four on M5 and one in
+three on M7. The edge length is set by area, not by pins.
 
 Within each bus the highest bit is at the west end, and a bus's valid and
 first pins follow its bit 0 (``flow/pins.tcl``). West to east the edge holds
@@ -470,44 +469,94 @@ Power grid
 ----------
 
 The rails are on M1 and M2, and the main mesh is on M8 (horizontal) and M9
-(vertical). M8 and M9 carry no signals. M5 straps over each macro reach its
-M4 supply stripes. Over the north band the mesh reaches the rails by via
-stacks alone. Each rail has an M9 strap every 20 um.
+(vertical), which carry no signals. Between them, every vertical strap
+(M3 and M7) stands in a power column, a VDD and a VSS strap side by side,
+and M6 straps run across the columns. The north pins keep off the columns,
+so the grid reaches the north edge of the core while each pin's M5 or M7
+wire comes straight down between two columns. M5 straps over each macro
+join its M4 supply bars to M6.
 
-The block is fed on M9 from the chip's bumps. The IR analysis assumes this
-bump model, which the chip team must confirm:
+==========  ==========  ======================  ============================
+Layer       Direction   Width, um               Pitch for each rail, um
+==========  ==========  ======================  ============================
+M1, M2      horizontal  0.018 (rails)           0.54 (every row edge)
+M3          vertical    0.234                   10.8 (columns)
+M6          horizontal  0.288                   5.4
+M7          vertical    0.288                   10.8 (columns)
+M8          horizontal  1.6                     6.0
+M9          vertical    1.6                     6.0
+M5          vertical    0.12, over macros only  2.16
+==========  ==========  ======================  ============================
 
-- each rail has one bump every 40 um in x and y, with a 16 um pad on M9,
-- the VDD bumps are centred at (20 + 40i, 20 + 40j) um from the block's
-  lower left corner, and the VSS bumps 10 um east and 20 um north of them,
-  so that each bump lies over an M9 strap of its own rail,
-- each bump feeds its rail as five points along that strap under the pad,
-  4 um apart.
+- A column is 0.928 um wide (two 0.288 um M7 straps 0.352 um apart, with
+  the M3 straps under them). The 18 columns are centred in the core, the
+  first 3.05 um from its west edge, and the pins keep 0.3 um from each
+  column. That takes 35 um of the north edge, and the 1,671 north pins
+  share the rest at about 0.1 um, one pin in four M5 tracks and one in three
+  M7 tracks.
+- Vias: one V2 cut where a rail crosses an M3 strap, and a stack at each
+  M3 and M6 crossing (V3 and V4 arrays of 20 cuts, V5 of 4). V6 has 4 cuts
+  on a 78 nm pitch and V8 arrays on a 114 nm pitch, which keep the deck's
+  cut spacing. V7 has 84 cuts.
+- The M8 and M9 straps of one rail are 6 um apart and 1.4 um from the other
+  rail's, above the kit's 1.0 um wide-metal spacing.
 
-``scripts/bump_sources.tcl`` writes these points from the final database,
-and stops if a bump has no strap of its rail under its pad. On the outline
-of run r01 that gives ten bumps a rail.
+Bumps. The block is fed on M9 from the chip's bumps. The IR analysis
+assumes this bump array, which is a requirement on the chip (see the
+integration notes):
 
-The static drop is at most 3% per rail, 18.9 mV at 0.63 V, with 2.5 mW for
-each macro, which sign-off adds to the macro's Liberty power.
+- one bump for each rail every 40 um in x and y, each a 16 um square pad
+  on M9,
+- VDD bumps centred at (20 + 40i, 20 + 40j) um and VSS bumps at
+  (30 + 40i, 40j) um from the die's lower left corner,
+- every bump whose pad overlaps the die feeds its rail through each M9
+  strap of that rail under the overlapping part of the pad, as points 4 um
+  apart along the strap.
+
+The array is set once in ``flow/setup.tcl``, and ``scripts/bump_sources.tcl``
+writes the feed points from it into ``signoff/bumps.toml``. The row at
+y = 100 um and the VSS row at y = 0 reach about 8 um into the die and
+feed the north and south edges.
+
+Drop estimate. The static drop is at most 3% per rail, 18.9 mV at 0.63 V,
+with 2.5 mW for each macro, which sign-off adds to the macro's Liberty
+power. Run r03 measured 61.3 mW at SS on the workload's 74% occupancy
+phase, macros included, which is 97 mA per rail, or 5.4 uA/um2 over the
+core. The table follows that current down from a bump, with the layer
+resistances of the kit's extraction rules (per square, about 1.3 on M1,
+0.8 on M2, 0.65 on M3, 0.4 on M6 to M9; per cut, 17 ohm on V1 to V3,
+12 ohm on V4 and V5, 8 ohm on V6 and V7, 6 ohm on V8). Each segment is fed
+from both ends, so its drop is J L^2 R / 8 (estimate).
+
+=================================  ===========  ===========
+Level                              Average, mV  Hot spot, mV
+=================================  ===========  ===========
+M8 and M9 mesh from the bumps      2.7          4.0
+M7 column straps, V7, M8           0.5          1.0
+V6 (4 cuts a crossing)             0.6          1.3
+M6 straps                          0.6          1.1
+V3 to V5 stack                     1.4          2.8
+M3 column straps                   0.6          1.2
+V2 (one cut a rail)                0.5          1.1
+M1 and M2 rails between columns    1.2          2.4
+Total                              8.1 (1.3%)   14.9 (2.4%)
+=================================  ===========  ===========
+
+The mesh term treats each bump as a 16 um source in a 40 um cell of a mesh
+of about 1.3 ohm a square for each rail. The hot-spot column doubles the
+current density below M8 (the port registers of the north band) and takes
+half as much again on the mesh at a die corner, where a bump has no
+neighbour beyond the edge. The rails and the V3 to V5 stack carry most of
+the drop below the mesh. The macro row is lighter: a macro pair draws up to
+5 mW of the sign-off addition and about 2 mW of gated clock over its
+17 x 34 um, which is below the north band's density.
 
 The Liberty charges 1.345 pJ on each edge of a macro clock pin. Free
 running, that is 2 pins x 2 edges x 1.345 pJ x 1.0625 GHz = 5.7 mW a macro,
-more than twice the 2.5 mW budget figure, and sign-off would add the 2.5 mW on
-top. Each port clock is therefore gated by the port's access, and an access
-costs one pulse (2.7 pJ). At 74% occupancy with half the headers requests, a
-macro averages about 0.5 to 1.1 mW. A tag table bank reaches 2.1 mW when one
-direction carries only requests and the other only responses (estimate).
-
-The worst place is a south bump cell (40 x 40 um) over a tag table pair. It
-carries 5.0 mW of the sign-off addition, about 2.2 mW of gated macro clocks
-and about 1.7 mW of logic, taking 1.6 W/mm2 over the rest of the cell
-(estimate). Scaled from the sign-off tool's ASAP7 notes (1.3% at 4 mW a bump
-with the same pad model and a 50 um pitch), 8.9 mW gives about 2.9%. Free
-running clocks would give about 18 mW and 5.9%, and one-sided traffic with
-gated clocks about 10.9 mW and 3.5% (estimate). The margin is small. The
-south row is the first thing to read in the sign-off IR report of the first
-full run, which gives the measured figure.
+more than twice the 2.5 mW budget figure, and sign-off would add the 2.5 mW
+on top. Each port clock is therefore gated by the port's access, and an
+access costs one pulse (2.7 pJ). At 74% occupancy with half the headers
+requests, a macro averages about 0.5 to 1.1 mW (estimate).
 
 D below 4
 ---------

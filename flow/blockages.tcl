@@ -3,6 +3,58 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# ROWS UNDER MACROS
+# The floorplan's rows are cut at each macro with its halo here, ahead of
+# the tap cells. The tap cell step's own cut has left a full-width row
+# across the macros (run r03), and that row's rails then shorted to the
+# macros' obstructions.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set blocked {}
+  foreach macro $macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$my0 < [$box yMax] && $my1 > [$box yMin] && $mx0 < [$box xMax] && $mx1 > [$box xMin]} {
+      lappend blocked [list $mx0 $mx1]
+    }
+  }
+  if {![llength $blocked]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set x [$box xMin]
+  set pieces {}
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span bx0 bx1
+    lappend pieces [list $x $bx0]
+    set x [expr {max($x, $bx1)}]
+  }
+  lappend pieces [list $x [$box xMax]]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set row_x0 [$box xMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    set x0 [expr {$row_x0 + int(ceil(($x0 - $row_x0) / double($site_width))) * $site_width}]
+    set sites [expr {int(floor(($x1 - $x0) / double($site_width)))}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_cut[incr index] $site $x0 $y $orient HORIZONTAL $sites $site_width
+  }
+  incr cut
+}
+utl::info FLW 944 "$cut rows cut at the macros' halo"
+
 # MACRO PIN CHANNELS
 # Global placement keeps the channel beside each macro's pin edge free, so
 # that the pin wires and the later hold buffers on the macro inputs have
@@ -53,6 +105,30 @@ foreach cell [get_cells $mux/*] {
   utl::info FLW 943 [format "%s fixed at (%.3f, %.3f)" [$inst getName] $x $row_y]
   set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
 }
+
+# SCAN MODE SELECT
+# scan_mode is static in each mode, so the port buffering skips it (an
+# input under case analysis), and its wire from the west edge to the core
+# clock mux broke the slew limit at the mux select (run r03). A buffer at
+# the port drives the net, and a second one beside the mux drives its two
+# select pins. The clock path through the mux is unchanged.
+set select_pins {}
+foreach iterm [[$block findNet scan_mode] getITerms] {
+  if {[string match "$mux/*" [[$iterm getInst] getName]]} {
+    lappend select_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $select_pins] != 2} {
+  utl::error FLW 945 "scan_mode reaches [llength $select_pins] pins of $mux, not 2"
+}
+set mux_box [[$block findInst [get_full_name [lindex [get_cells $mux/*] 0]]] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $select_pins -buffer_name scan_mode_mux_buffer \
+  -net_name scan_mode_mux -location [list [expr {[$mux_box xMin] / double($dbu) - 1.0}] \
+  [expr {[$mux_box yMin] / double($dbu)}]]
+set port_box [lindex [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBoxes] 0]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode -buffer_name scan_mode_port_buffer \
+  -net_name scan_mode_port -location [list 5.0 [expr {[$port_box yMin] / double($dbu)}]]
+utl::info FLW 946 "scan_mode buffered at the port and at $mux"
 
 # REGIONAL CLOCK GATES
 # Each regional gate stands at its tap through global placement, so that

@@ -27,6 +27,7 @@ export SYNTH_HIERARCHICAL     = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_arrays.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl

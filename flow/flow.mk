@@ -38,7 +38,7 @@ route: $(FLOW_BUILD)/routed.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/synth_arrays.tcl
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
@@ -54,9 +54,15 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS)
+# Shift-mode hold is repaired after the tree in a session of its own, on
+# the database that routing then reads.
+SHIFT_HOLD_MARGIN := 20
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/shift.sdc
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(call FLOW_RUN,flow/shift_hold.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
+	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 

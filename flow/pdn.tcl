@@ -6,33 +6,36 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# NORTH BAND
-# Temporary M5 and M7 obstructions over the north band stop the straps below
-# it, so that the north pins' wires keep both layers. The band's rails are
-# fed through the M3 straps from the first M6 strap below it. The obstructions
-# are removed once the grid is built.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set band_bottom [expr {[$die yMax] - round($::plan(north_band) * $dbu)}]
-set ::band_obstructions {}
-foreach layer {M5 M7} {
-  lappend ::band_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [$die xMin] $band_bottom [$die xMax] [$die yMax]]
-}
+# STRAP POSITIONS
+# pdngen counts a strap's offset from the core's lower left corner to its
+# centre, and each pair starts with VDD. The M8 and M9 straps of each rail
+# stand 6 um apart, 1.4 um from the other rail's (the wide-metal spacing of
+# the kit is 1.0 um), and the M9 straps start from the VDD bump column, so
+# that each 16 um bump pad covers two or three straps of its own rail.
+lassign [plan_core] core_x0 core_y0
+set m7_offset [expr {$::plan(column_offset) + $::plan(column_strap) / 2}]
+set m3_offset [expr {$::plan(column_offset) + $::plan(column_m3) / 2}]
+set m3_gap [expr {$::plan(column_strap) + $::plan(column_gap) - $::plan(column_m3)}]
+set top_width 1.6
+set top_pitch 6.0
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
+set vdd_x [lindex $::plan(bump_vdd) 0]
+set m9_offset [expr {fmod($vdd_x - $core_x0 + 10 * $top_pitch, $top_pitch)}]
 
 # CORE GRID
-# Rails step up through M3 straps to M6, then M7 below the band, and the M8
-# and M9 mesh on top. Each rail has an M9 strap every 20 um, so one lies
-# under each of its bumps at their 40 um pitch.
+# Rails on M1 and M2, the column straps on M3 and M7, M6 straps every 2.7 um
+# between them, and the M8 and M9 mesh on top. The columns run to the north
+# edge of the core, between the north pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.486 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M3 -width $::plan(column_m3) -spacing $m3_gap \
+  -pitch $::plan(column_pitch) -offset $m3_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513 -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $::plan(column_strap) -spacing $::plan(column_gap) \
+  -pitch $::plan(column_pitch) -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}

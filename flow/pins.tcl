@@ -31,20 +31,81 @@ proc on_track {layer position} {
   return [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
 }
 
-# Places pins one after another from a start point, alternating two layers.
-proc place_row {names layers edge start step} {
+# POWER COLUMNS
+# x ranges of the north edge that pins keep off, so that the grid's M3 and
+# M7 columns reach the north edge between the pins' wires
+set column_width [expr {2 * $::plan(column_strap) + $::plan(column_gap)}]
+lassign [plan_core] core_x0 core_y0 core_x1 core_y1
+set ::keepouts {}
+for {set left [expr {$core_x0 + $::plan(column_offset)}]} {$left < $core_x1} \
+    {set left [expr {$left + $::plan(column_pitch)}]} {
+  lappend ::keepouts [list [expr {$left - $::plan(column_keep)}] \
+    [expr {$left + $column_width + $::plan(column_keep)}]]
+}
+
+# Length of the edge from x0 to x1 that lies outside every column
+proc free_length {x0 x1} {
+  set length [expr {$x1 - $x0}]
+  foreach keepout $::keepouts {
+    lassign $keepout k0 k1
+    set length [expr {$length - max(0.0, min($x1, $k1) - max($x0, $k0))}]
+  }
+  return $length
+}
+
+# Point reached from x by a free length, west (-1) or east (+1), passing
+# over the columns
+proc free_step {x length direction} {
+  while {1} {
+    set next ""
+    foreach keepout $::keepouts {
+      lassign $keepout k0 k1
+      if {$direction > 0 && $k1 > $x} {
+        set next [list [expr {max($x, $k0)}] $k1]
+        break
+      }
+      if {$direction < 0 && $k0 < $x} {
+        set next [list [expr {min($x, $k1)}] $k0]
+      }
+    }
+    if {$next eq ""} {
+      return [expr {$x + $direction * $length}]
+    }
+    lassign $next near far
+    set gap [expr {abs($near - $x)}]
+    if {$gap >= $length} {
+      return [expr {$x + $direction * $length}]
+    }
+    set length [expr {$length - $gap}]
+    set x $far
+  }
+}
+
+# Places north pins outward from the centre, alternating two layers, one
+# pitch of free edge apart
+proc place_north {names layers centre pitch direction} {
+  set x $centre
+  set index 0
+  foreach name $names {
+    set x [free_step $x $pitch $direction]
+    set layer [lindex $layers [expr {$index % 2}]]
+    set position [on_track $layer $x]
+    set width [lindex $::track($layer) 2]
+    place_pin -pin_name $name -layer $layer -location [list $position $::die_height] \
+      -pin_size [list $width 0.288] -force_to_die_boundary
+    incr index
+  }
+}
+
+# Places pins one after another from a start point, alternating two layers
+proc place_west {names layers start step} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
     set position [on_track $layer [expr {$start + $index * $step}]]
     set width [lindex $::track($layer) 2]
-    if {$edge eq "north"} {
-      place_pin -pin_name $name -layer $layer -location [list $position $::die_height] \
-        -pin_size [list $width 0.288] -force_to_die_boundary
-    } else {
-      place_pin -pin_name $name -layer $layer -location [list 0 $position] \
-        -pin_size [list 0.288 $width] -force_to_die_boundary
-    }
+    place_pin -pin_name $name -layer $layer -location [list 0 $position] \
+      -pin_size [list 0.288 $width] -force_to_die_boundary
     incr index
   }
 }
@@ -63,13 +124,17 @@ set east_side [concat \
   [port_bits flit_b_data*] flit_b_valid flit_b_first]
 
 set centre [expr {$::die_width / 2}]
+if {[free_length [expr {$centre - 0.1}] [expr {$centre + 0.1}]] < 0.2 - 1e-6} {
+  utl::error FLW 924 "the core_clk pin at the centre falls on a power column"
+}
 set corner 2.0
-set pitch [expr {($centre - $corner) / ([llength $east_side] + 1)}]
+set free [expr {min([free_length $corner $centre], [free_length $centre [expr {$::die_width - $corner}]])}]
+set pitch [expr {$free / ([llength $east_side] + 1)}]
 place_pin -pin_name core_clk -layer M7 -location [list [on_track M7 $centre] $::die_height] \
   -pin_size {0.032 0.288} -force_to_die_boundary
-place_row [lreverse $west_side] {M5 M7} north [expr {$centre - $pitch}] [expr {-$pitch}]
-place_row $east_side {M5 M7} north [expr {$centre + $pitch}] $pitch
-utl::info FLW 921 [format "North edge: %d pins at a pitch of %.3f um." \
+place_north [lreverse $west_side] {M5 M7} $centre $pitch -1
+place_north $east_side {M5 M7} $centre $pitch 1
+utl::info FLW 921 [format "North edge: %d pins at a pitch of %.3f um of free edge." \
   [expr {[llength $west_side] + [llength $east_side] + 1}] $pitch]
 
 # WEST EDGE
@@ -84,7 +149,7 @@ set west_edge [concat \
 set top [expr {0.85 * $::die_height}]
 set bottom [expr {0.15 * $::die_height}]
 set step [expr {($top - $bottom) / ([llength $west_edge] - 1)}]
-place_row $west_edge {M4 M6} west $top [expr {-$step}]
+place_west $west_edge {M4 M6} $top [expr {-$step}]
 utl::info FLW 922 [format "West edge: %d pins at a pitch of %.3f um." [llength $west_edge] $step]
 
 # Every port must be placed by now

@@ -5,8 +5,28 @@ set ::plan(utilization)   0.53
 set ::plan(aspect)        2.0        ;# width over height, long edge north
 set ::plan(margin_y)      2.16       ;# die to core, a common multiple of the row and M4 pitches
 set ::plan(margin_x)      4.32       ;# twice margin_y keeps die and core both 2:1
-set ::plan(north_band)    14.0       ;# um below the north edge kept free of M5 and M7 straps
 set ::plan(macro_channel) 6.0        ;# um of channel on each macro pin side
+
+# POWER COLUMNS
+# Every vertical strap below M8 (M3 and M7) stands in a column, a VDD and a
+# VSS strap side by side, one column every column_pitch um across the core.
+# The north pins keep off the columns, so that the grid reaches the north
+# edge while the pins' M5 and M7 wires come straight down between them.
+set ::plan(column_pitch)  10.8       ;# um, one VDD and one VSS strap
+set ::plan(column_offset) 3.05       ;# um from the core's west edge to the first column, centring the 18 columns
+set ::plan(column_strap)  0.288      ;# um, M7 strap width
+set ::plan(column_m3)      0.234      ;# um, M3 strap width, on M3's width grid
+set ::plan(column_gap)    0.352      ;# um between the VDD and VSS strap of a column
+set ::plan(column_keep)   0.3        ;# um kept free of pins on each side of a column
+
+# BUMPS
+# The chip's bump array as the IR analysis assumes it, in um from the die's
+# lower left corner: one bump a rail every pitch in x and y, each a square
+# pad on M9. The VSS array is offset from the VDD array.
+set ::plan(bump_pitch)    40.0
+set ::plan(bump_pad)      16.0
+set ::plan(bump_vdd)      {20.0 20.0}
+set ::plan(bump_vss)      {30.0 40.0}
 
 # Macro pair centres, west to east
 set ::plan(macro_pairs) {

@@ -145,9 +145,9 @@ set value [plan_value aspect]
 hold settings_aspect [expr {$value ne "" && abs($value - 2.0) < 1e-6}] "'$value' target 2.0" "not a 2:1 outline"
 set value [plan_value macro_channel]
 hold settings_macro_channel [expr {$value ne "" && $value >= 6.0}] "'$value' um target >= 6.0" "channel too narrow"
-set value [plan_value north_band]
-hold settings_north_band [expr {$value ne "" && $value >= 7.0}] "'$value' um target >= 7.0" \
-  "shallower than the port register band"
+set value [plan_value column_keep]
+hold settings_column_keep [expr {$value ne "" && $value >= 0.2}] "'$value' um target >= 0.2" \
+  "north pins too close to the power columns"
 set value [expr {[info exists ::plan(macro_pairs)] ? [join $::plan(macro_pairs) " "] : ""}]
 set ok [expr {[llength $value] == 8}]
 foreach {name fraction} $value {group target} {cache_a 0.2 tag_a 0.4 tag_b 0.6 cache_b 0.8} {
@@ -363,21 +363,37 @@ foreach inst $macros {
 hold keepout_macro_channels [expr {[llength $macros] && ![llength $channel_faults]}] \
   [format "narrowest %.3f um, target >= 6.0" $narrowest] "[lrange $channel_faults 0 1]"
 
-# North band: depth below the die's north edge without M5 or M7 straps
-set band_depth [um [$die dy]]
+# North pins against the grid: within 14 um of the north edge, no M5 or M7
+# supply strap may lie under a north pin, so that each pin's wire comes
+# straight down
+set band_bottom [expr {[$die yMax] - 14.0 * $::dbu}]
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq "" || ![llength [$bpin getBoxes]]} continue
+  set box [lindex [$bpin getBoxes] 0]
+  if {[$box yMax] >= [$die yMax]} {
+    lappend north_pins [list [$bterm getName] [$box xMin] [$box xMax]]
+  }
+}
+set blocked {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M7}} continue
-      set band_depth [expr {min($band_depth, [um [expr {[$die yMax] - [$box yMax]}]])}]
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M7} || [$box yMax] <= $band_bottom} continue
+      foreach pin $north_pins {
+        lassign $pin name x0 x1
+        if {$x0 < [$box xMax] + 0.2 * $::dbu && $x1 > [$box xMin] - 0.2 * $::dbu} {
+          lappend blocked $name
+        }
+      }
     }
   }
 }
-set band [plan_value north_band]
-hold keepout_north_band [expr {$band ne "" && $band_depth >= $band}] \
-  [format "M5 and M7 straps start %.2f um below the north edge, target >= %s" $band_depth $band] \
-  "a strap enters the north band"
+hold keepout_north_pins [expr {[llength $north_pins] && ![llength $blocked]}] \
+  "[llength [lsort -unique $blocked]] of [llength $north_pins] north pins over an M5 or M7 strap, target 0" \
+  "a strap lies under [lrange [lsort -unique $blocked] 0 2]"
 
 # PINS
 # Every signal port has a placed pin on the west or north die edge.

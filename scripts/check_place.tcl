@@ -147,15 +147,20 @@ if {$groups ne {flit_a rec_a lat core_clk lat rec_b flit_b}} {
   lappend failures "north pin groups run $groups from west to east"
 }
 
-# NORTH BAND
-# No supply strap on M5 or M7 reaches into the band under the north pins.
-set band_bottom [expr {[$die yMax] - round($::plan(north_band) * $dbu)}]
+# POWER COLUMNS
+# Every M3, M5 and M7 supply strap away from the macros lies in a power
+# column, where the north pins leave room for it.
+lassign [plan_core] core_x0 core_y0 core_x1 core_y1
+set column_width [expr {2 * $::plan(column_strap) + $::plan(column_gap)}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} continue
-      if {[[$wire getTechLayer] getName] in {M5 M7} && [$wire yMax] > $band_bottom} {
-        lappend failures "$net strap on [[$wire getTechLayer] getName] reaches the north band"
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M3 M7}} continue
+      set x0 [expr {[$wire xMin] / double($dbu) - $core_x0 - $::plan(column_offset)}]
+      set x1 [expr {[$wire xMax] / double($dbu) - $core_x0 - $::plan(column_offset)}]
+      set left [expr {floor(($x0 + 1e-3) / $::plan(column_pitch)) * $::plan(column_pitch)}]
+      if {$x0 < $left - 1e-3 || $x1 > $left + $column_width + 1e-3} {
+        lappend failures "$net strap on [[$wire getTechLayer] getName] at x [format %.3f [expr {[$wire xMin] / double($dbu)}]] lies outside the power columns"
       }
     }
   }

@@ -30,7 +30,7 @@ FLOORPLAN_FAULTS := \
 	macro_swapped:macro_assignment \
 	pair_shifted:macro_pair_centres \
 	channel_open:keepout_macro_channels \
-	strap_in_band:keepout_north_band \
+	strap_in_band:keepout_north_pins \
 	pins_swapped_bits:pins_north_order \
 	pins_swapped_groups:pins_north_order \
 	pin_west:pins_north_order \
@@ -48,7 +48,7 @@ CHAIN_FAULTS := \
 	chain_joined:scan_chain_lengths \
 	chain_mixed:scan_chain_domains \
 	chain_sync_tail:scan_chain_tails
-SETTINGS_CHECKS := settings_routing_layers,settings_utilization,settings_aspect,settings_macro_channel,settings_north_band,settings_macro_pairs
+SETTINGS_CHECKS := settings_routing_layers,settings_utilization,settings_aspect,settings_macro_channel,settings_column_keep,settings_macro_pairs
 
 fault_names = $(foreach entry,$(1),$(firstword $(subst :, ,$(entry))))
 

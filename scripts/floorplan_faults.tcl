@@ -162,7 +162,7 @@ if {"settings" in $faults} {
   puts $file "set ::plan(utilization) 0.60"
   puts $file "set ::plan(aspect) 1.5"
   puts $file "set ::plan(macro_channel) 4.0"
-  puts $file "set ::plan(north_band) 5.0"
+  puts $file "set ::plan(column_keep) 0.0"
   puts $file "set ::plan(macro_pairs) {tag_a 0.20 cache_a 0.40 tag_b 0.60 cache_b 0.80}"
   close $file
   set faults [lsearch -all -inline -not -exact $faults settings]

@@ -95,3 +95,7 @@ max = 4.02
 [[goal]]
 figure = "bench_latency_cycles"      # last beat to last record, without bank contention
 max = 14
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 2:1, 53% starting utilization (19,852 um2)
+max = 20000
