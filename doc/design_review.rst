@@ -7,8 +7,13 @@ through it and reported the faults they could show. R1 to R8 are those
 findings, restated for the current design. R9 to R11 are three later changes
 to the architecture, each with the case that forced it. R12 to R14 are rules
 that our Murphi message model found missing from the interface
-specification as first written, and all three are now part of it. R15 is a
-limit of our own four-state reset check. No target was relaxed.
+specification as first written, and all three are now part of it. R15 was a
+limit of our own four-state reset check, now fixed. R16 and R17 come from the review
+of the power grid that replaced the grid of run r03. Their figures come from
+a resistive model of the floorplan database's grid with the kit's
+resistances, the bump feed points of ``signoff/bumps.toml`` and uniform cell
+current, and are estimates until sign-off measures the drop. No target was
+relaxed.
 
 High means a wrong record, result or count with nothing to show it, or a
 missed target. Medium means a fault that the testbench or a run would show.
@@ -177,9 +182,48 @@ Murphi run of ``make model``.
        default branch, and a missing reset that the default branch recovers
        is not caught.
      - low
-     - None yet.
-     - planted faults of ``make own-faults`` (an unreset ``lat_valid`` and
-       a reset without clocks), which show only what the check does catch
+     - Fixed. The check now simulates the flow's synthesized netlist with
+       cell models from the kit's Liberty in plain Icarus, where an unknown
+       case select stays unknown. The RTL itself still does not parse in
+       Icarus 13.
+     - planted faults of ``make own-faults``: an unreset ``lat_valid``, a
+       reset without clocks, and an unreset APB state (``apb_state_unreset``)
+       that the elaborated copy had passed
+   * - R16
+     - Tag table B's east macro (x = 118.68 to 127.04 um) at 3.4 mW (r03's
+       mean Liberty power plus 2.5 mW) draws 5.4 mA a rail through V6, M6,
+       V5 of two cuts and 0.12 um M5 straps. The plan's drop table leaves
+       out the V5 and M5 of that feed, and its M6 carries the whole macro
+       current. With r03's cell power spread evenly, the macro's VSS bars
+       drop 11.2 mV, the worst point of the block, and 14.6 mV (2.3%) when
+       every header of B is a request and every header of A its response
+       (2.1 mW of clock pulses in each table B macro). A pair draws
+       19.8 uA/um2, not less than the 10.8 uA/um2 that the plan takes for
+       the north band, and the east macro of each pair has three VSS straps
+       instead of four. The north-east corner drops 9.3 mV at the plan's
+       own densities, not 14.9 mV.
+     - medium
+     - Open. The plan's estimate should follow the macro feed and name the
+       macro row as the worst place. The missing VSS strap of each MY macro
+       would overlap the 0.5 um halo of its R0 neighbour (42.91 to 43.03 um
+       for cache A), and more V5 cuts need wider M5 straps.
+     - sign-off IR drop, with ``ir/VSS.voltage.csv`` read at the macro row
+       as well as at the north band
+   * - R17
+     - The M3 straps of the columns at x = 50.57, 72.17, 126.17 and
+       147.77 um stop above the macro halo. Each rail between cache A and
+       tag A (51.35 to 71.66 um) and between tag B and cache B (127.60 to
+       147.91 um) then has one V2, at the middle column, and ends 10 um from
+       it, fed from one end. At the plan's mean density of 5.4 uA/um2 the
+       drop from M6 to those rail ends is 9.4 mV (VDD) and 10.1 mV (VSS),
+       more than the 7.5 mV that the plan allows below M6 at its hot spot
+       with twice that density. The totals, 11.8 and 13.2 mV, stay within
+       the limit.
+     - low
+     - Open. M3 straps at the channel edges, in the macro row only, would
+       halve the span. The column rule of ``flow/pdn_check.tcl`` would then
+       have to allow them below the macros' top edge.
+     - sign-off IR drop at the rails beside the macro pairs
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``

@@ -127,19 +127,30 @@ Power
 
 The block has one supply, VDD and VSS, with its pins on the M9 straps. The
 rails are on M1 and M2 and the mesh on M8 and M9, which carry no signals.
-Each rail has an M9 strap every 20 um.
+The M8 and M9 straps of each rail are 1.6 um wide and 6 um apart.
 
-The block's IR analysis assumes the following bumps, and the chip team must
-confirm them:
+The block's IR analysis assumes the following bumps. They are a
+requirement on the chip's bump plan over every copy:
 
-- one bump for each rail every 40 um in x and y, with a 16 um pad on M9,
-- VDD bumps centred at (20 + 40i, 20 + 40j) um from the block's lower left
-  corner, and each VSS bump 10 um east and 20 um north of a VDD bump, so
-  that every bump lies over an M9 strap of its own rail,
-- each bump feeding its rail as five points along that strap under its pad.
+==========================  =================================================
+Item                        Requirement
+==========================  =================================================
+pitch                       40 um in x and in y, for each rail
+pad                         16 um square, on M9
+VDD bump centres            (20 + 40i, 20 + 40j) um from the block's lower
+                            left die corner
+VSS bump centres            (30 + 40i, 40j) um from the same corner
+feed                        every bump whose pad overlaps the die feeds the
+                            M9 straps of its rail under the overlapping part
+==========================  =================================================
 
-``scripts/bump_sources.tcl`` writes these points from the final database.
-On the outline of run r01 there are ten bumps a rail over the block.
+Over the 199.26 x 99.63 um die that is 15 bumps a rail, including the VDD
+row at y = 100 um and the VSS row at y = 0, whose pads reach 8 um into the
+die. A copy placed at another offset from the bump array sees a different
+drop, so the array's phase must be kept for every copy, or the block's IR
+analysis rerun. ``flow/setup.tcl`` holds these numbers once, and
+``scripts/bump_sources.tcl`` turns them into the feed points of
+``signoff/bumps.toml``.
 
 The block's static drop is at most 3% per rail, measured from its bump pads,
 with 2.5 mW added for each of the eight macros. The drop above the pads

@@ -491,9 +491,9 @@ M5          vertical    0.12, over macros only  2.16
 - A column is 0.928 um wide (two 0.288 um M7 straps 0.352 um apart, with
   the M3 straps under them). The 18 columns are centred in the core, the
   first 3.05 um from its west edge, and the pins keep 0.3 um from each
-  column. That takes 35 um of the north edge, and the 1,671 north pins
-  share the rest at about 0.1 um, one pin in four M5 tracks and one in three
-  M7 tracks.
+  column. That takes 27.5 um of the north edge (31.5 um with the corners),
+  and the 1,671 north pins share the rest at about 0.1 um, one pin in four
+  M5 tracks and one in three M7 tracks.
 - Vias: one V2 cut where a rail crosses an M3 strap, and a stack at each
   M3 and M6 crossing (V3 and V4 arrays of 20 cuts, V5 of 4). V6 has 4 cuts
   on a 78 nm pitch and V8 arrays on a 114 nm pitch, which keep the deck's
@@ -547,9 +547,11 @@ of about 1.3 ohm a square for each rail. The hot-spot column doubles the
 current density below M8 (the port registers of the north band) and takes
 half as much again on the mesh at a die corner, where a bump has no
 neighbour beyond the edge. The rails and the V3 to V5 stack carry most of
-the drop below the mesh. The macro row is lighter: a macro pair draws up to
-5 mW of the sign-off addition and about 2 mW of gated clock over its
-17 x 34 um, which is below the north band's density.
+the drop below the mesh. The table does not cover the macro row, which
+the grid review found to be the worst place (row R16 of the design review):
+a macro pair draws about 7 mW over its 17 x 34 um, 20 uA/um2, through V6, M6,
+V5 of two cuts and 0.12 um M5 straps to the macros' M4 bars, about 11 mV
+at run r03's power and 15 mV with one-sided traffic (estimate).
 
 The Liberty charges 1.345 pJ on each edge of a macro clock pin. Free
 running, that is 2 pins x 2 edges x 1.345 pJ x 1.0625 GHz = 5.7 mW a macro,

@@ -62,10 +62,31 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # Every net on a new, resized or moved cell loses its wires and is routed
-# again. The router can stop on a pin without access point on nets that
-# were not touched (DRT-1231): name them in ECO_REROUTE to clear them too.
-set nets [dict create]
+# again, and so does every net of the cells that touch one. A new cell
+# beside an old one can leave the old cell's pin without an access point
+# for its old wires, and the router then stops (DRT-1231 on the SE pin of
+# an untouched input flop in run r04). Further nets can be named in
+# ECO_REROUTE.
+set touching [dict create]
+set changed_boxes {}
 foreach name [dict keys $changed] {
+  dict set touching $name 1
+  set box [[$block findInst $name] getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  foreach other $changed_boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+      dict set touching [$inst getName] 1
+      break
+    }
+  }
+}
+set nets [dict create]
+foreach name [dict keys $touching] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -84,7 +105,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1201 "[dict size $changed] cells changed, [dict size $nets] nets rerouted"
+utl::info FLW 1201 "[dict size $changed] cells changed, [dict size $touching] cells touched, [dict size $nets] nets rerouted"
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)

@@ -108,3 +108,31 @@ floorplan-check-faults: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/floorplan.odb
 
 	@! grep -v ': caught$$' $(CHECKS_DIR)/faults.txt
 	@echo "All $$(wc -l < $(CHECKS_DIR)/faults.txt) faults caught."
+
+# BUMP FEED MODEL
+# The committed feed points must be those of this build's grid: after a
+# grid change without a new signoff/bumps.toml, sign-off's IR analysis would
+# be fed from points off the straps. The bad input is the committed file
+# with one feed point moved.
+BUMPS_FILE ?= signoff/bumps.toml
+
+.PHONY: bumps-check bumps-check-fault
+bumps-check: $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(BUILD)/bumps
+	@FLOW_DIR=flow ODB=$< SOURCES=$(BUILD)/bumps/regenerated.toml \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl > $(BUILD)/bumps/regenerate.log 2>&1 \
+	  || { echo "FAIL bumps: the feed points could not be written (see $(BUILD)/bumps/regenerate.log)"; exit 1; }
+	@if cmp -s $(BUILD)/bumps/regenerated.toml $(BUMPS_FILE); then \
+	  echo "PASS bumps: $(BUMPS_FILE) matches the grid of $<"; \
+	else \
+	  echo "FAIL bumps: $(BUMPS_FILE) differs from the feed points of $<"; exit 1; \
+	fi
+
+bumps-check-fault: $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(BUILD)/bumps
+	@sed '0,/\["M9", /s/\["M9", [0-9.]*/["M9", 0.000/' $(BUMPS_FILE) > $(BUILD)/bumps/moved_point.toml
+	@if $(MAKE) --no-print-directory bumps-check BUMPS_FILE=$(BUILD)/bumps/moved_point.toml > $(BUILD)/bumps/fault.log 2>&1; then \
+	  echo "FAIL bumps-check-fault: a moved feed point passed"; exit 1; \
+	else \
+	  grep '^FAIL bumps' $(BUILD)/bumps/fault.log; echo "PASS bumps-check-fault: the moved feed point was caught"; \
+	fi
