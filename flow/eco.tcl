@@ -62,31 +62,9 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # Every net on a new, resized or moved cell loses its wires and is routed
-# again, and so does every net of the cells that touch one. A new cell
-# beside an old one can leave the old cell's pin without an access point
-# for its old wires, and the router then stops (DRT-1231 on the SE pin of
-# an untouched input flop in run r04). Further nets can be named in
-# ECO_REROUTE.
-set touching [dict create]
-set changed_boxes {}
-foreach name [dict keys $changed] {
-  dict set touching $name 1
-  set box [[$block findInst $name] getBBox]
-  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  foreach other $changed_boxes {
-    lassign $other x0 y0 x1 y1
-    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-      dict set touching [$inst getName] 1
-      break
-    }
-  }
-}
+# again. Further nets can be named in ECO_REROUTE.
 set nets [dict create]
-foreach name [dict keys $touching] {
+foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -105,9 +83,39 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1201 "[dict size $changed] cells changed, [dict size $touching] cells touched, [dict size $nets] nets rerouted"
+utl::info FLW 1201 "[dict size $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+
+# DETAILED ROUTING
+# The router can still stop on a pin without an access point (DRT-1231) of
+# a cell that no change touches (the SE pin of an input flop in run r04).
+# The nets of that cell then lose their wires as well, and routing starts
+# again, at most ten times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "$message: no instance $inst_name"
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 1202 "routing again after DRT-1231 on $pin, with the nets of $inst_name cleared"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
