@@ -27,17 +27,42 @@ mutants:
 
 include model/model.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/own.mk
+include scripts/reports.mk
 
 # EARLY SIGN-OFF
 .PHONY: early
-early: $(BUILD)/flow/placed.odb
-	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+early: $(FLOW_BUILD)/placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out $(BUILD)/signoff/early
+
+# CI
+# Every part runs, whatever failed before it, and the count is of what ran.
+# After the placement part the others take the flow's databases as they
+# stand (-o), so that a failed flow is not started again by each of them.
+CI_PARTS := mutants place place-check early floorplan-check floorplan-check-faults xcheck vt-check scan-shift
+CI_AFTER_FLOW := $(foreach stage,synth floorplan placed,-o $(FLOW_BUILD)/$(stage).odb)
 
 .PHONY: ci
-ci: mutants place-check early floorplan-check floorplan-check-faults xcheck vt-check scan-shift
-	@echo "ci: 8 passed, 0 failed"
+ci:
+	@passed=0; failed=0; failures=; \
+	for part in $(CI_PARTS); do \
+	  echo "== ci part $$part"; \
+	  options="$(CI_AFTER_FLOW)"; \
+	  [ $$part != place ] || options=; \
+	  if $(MAKE) --no-print-directory $$options $$part; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS ci part $$part"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    failures="$$failures $$part"; \
+	    echo "FAIL ci part $$part"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || echo "ci: failed parts:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 .PHONY: clean
 clean:
@@ -67,10 +92,15 @@ signoff: gds
 	status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/toyon_tld || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory vt-check scan-shift $(OWN_FINAL) || status=1; \
-	$(MAKE) --no-print-directory own-faults || status=1; \
-	$(MAKE) --no-print-directory clock-report-final clock-report-fault || status=1; \
+	$(MAKE) --no-print-directory vt-check $(OWN_FINAL) || status=1; \
+	$(MAKE) --no-print-directory scan-shift $(OWN_FINAL) || status=1; \
+	$(MAKE) --no-print-directory own-faults $(OWN_FINAL) || status=1; \
+	$(MAKE) --no-print-directory clock-report-final || status=1; \
+	$(MAKE) --no-print-directory clock-report-fault || status=1; \
+	$(MAKE) --no-print-directory trunk-report || status=1; \
+	$(MAKE) --no-print-directory trunk-report-fault || status=1; \
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
+	$(MAKE) --no-print-directory bumps-check bumps-check-fault || status=1; \
 	exit $$status
 
 # RISK PATHS

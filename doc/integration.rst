@@ -1,13 +1,38 @@
 Toyon-TLD integration notes
 ===========================
 
-``toyon_tld`` is a hard block of 198.72 x 99.36 um (run r01) that decodes
-both directions of one x4 link. The flow sizes the outline from the
-synthesized area, so it can still move slightly until the final run. The chip
-carries 16 copies, one for each link. Each copy takes two flit buses from the
-capture fabric and returns two record streams and one latency stream to it.
-Ports and registers are specified in the `interface <interface.rst>`_ and
-the structure in the `plan <plan.rst>`_.
+``toyon_tld`` is a hard block of 199.26 x 99.63 um that decodes both
+directions of one x4 link. The chip carries 16 copies, one for each link.
+Each copy takes two flit buses from the capture fabric and returns two
+record streams and one latency stream to it. Ports and registers are
+specified in the `interface <interface.rst>`_ and the structure in the
+`plan <plan.rst>`_.
+
+Outline and keep-outs
+---------------------
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+die                             199.26 x 99.63 um (19,852 um2), long edge
+                                north, orientation R0
+core                            4.32 um inside the die on the west and east
+                                edges, 2.16 um on the north and south edges
+routing layers                  M1 to M7 for signals, M8 and M9 for supply
+                                straps only
+supply pins                     VDD and VSS on the M9 straps
+==============================  ============================================
+
+- The block uses every layer up to M9 over its whole outline, so the chip
+  must not route over it. Chip-level wires must keep the kit's spacing
+  from the block's edge on every layer.
+- The north pins sit on the die edge on M5 and M7 and the west pins on M4
+  and M6, each 0.288 um deep. The chip's wires reach them from outside the
+  die.
+- The eight macros lie inside the core along the south edge and need no
+  keep-out outside the block. The block has no halo of its own: copies may
+  abut, edge to edge, as long as the bump array below keeps its phase over
+  every copy.
 
 Clocks
 ------
@@ -82,8 +107,9 @@ Order  Pins                                                           Signals
 
 Note that ``lat_data[127:64]``, the half for responses received on
 direction B, lies west of the clock pin and of ``lat_data[63:0]``, on
-direction A's side. The 1,672 pins are spread at 0.116 um from the centre,
-with about 2 um free at each corner (outline of run r01). The views are for
+direction A's side. The 1,672 pins are spread outward from the centre at
+about 0.1 um, with 2 um free at each corner and a gap of 1.53 um at each of
+the 18 power columns of the grid. The views are for
 orientation R0. A copy placed MY keeps its function but reverses the north
 order, so the fabric's connections for that copy must be reversed too. APB, ``ts_clk`` and ``ts_gray``, both resets and the scan
 ports lie on the west edge.

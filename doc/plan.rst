@@ -412,17 +412,18 @@ synthesized cells and macros at 53%, rounds it up to whole rows of ten
 sites a row so that it stays 2:1, and adds a margin of 4.32 um east and west
 and 2.16 um north and south. The outline therefore follows each synthesis.
 
-====================================  ====================
-Outline, run r01                      um
-====================================  ====================
-die                                   198.72 x 99.36
-core                                  190.08 x 95.04
-utilization at the floorplan          53.1%
-====================================  ====================
+====================================  ====================  ====================
+Outline                               run r01               run r04
+====================================  ====================  ====================
+die, um                               198.72 x 99.36        199.26 x 99.63
+core, um                              190.08 x 95.04        190.62 x 95.31
+utilization at the floorplan          53.1%                 53%
+====================================  ====================  ====================
 
 The estimate of 13,000 flops was high (run r01 has 10,231 core flops), so
-the core came out about 2% narrower than the 194 um estimated. The sizes
-below are for the outline of run r01.
+the core came out about 2% narrower than the 194 um estimated. The RTL
+changes before the freeze moved the outline by one row step, and the frozen
+RTL gives the outline of run r04. The sizes below are for that outline.
 
 North edge. The five wide groups hold 1,671 signals, and core_clk brings the
 edge to 1,672 pins. The 199.26 um edge has 4,150 M5 tracks (48 nm pitch)

@@ -1,10 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+
+# In the shift round scan_en is left free: OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1 (see flow/shift_hold.tcl).
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/route.tcl
 set block [ord::get_db_block]
+
+# The flow's list of barred cells holds here too: without it the repair of
+# run r04 used HB4xp67 delay cells and an ICGx5.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # The routed database's own extraction, read once for each corner.
@@ -36,8 +47,10 @@ foreach inst [$block getInsts] {
   }
 }
 # Slew and capacitance first, on the extracted wires (EST-0027 warns that
-# no estimate is loaded, which is expected here)
-repair_design -verbose
+# no estimate is loaded, which is expected here). The flow's slew margin
+# holds here too: without it a repair on run r04's routed database saw one
+# slew miss where sign-off found 33, up to 2.6% over the limit.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set changed [dict create]
 foreach inst [$block getInsts] {

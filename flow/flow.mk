@@ -82,16 +82,34 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FINISH_SCRIPTS)
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
-# ECO ROUND
+# ECO ROUNDS
 # Timing repair on the final database with its extracted parasitics, then
-# incremental routing of the touched nets only; writes eco.odb, which is
-# the database that is streamed and signed off.
+# incremental routing of the touched nets only. The shift round repairs
+# hold with the shift constraints first, and the functional round comes
+# last, so that the functional margins are those of the streamed layout.
+# eco.odb is the database that is streamed and signed off.
+RCX_RULES_FILE := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
-	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$@
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl constraints/shift.sdc
+	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(abspath constraints/shift.sdc) \
+	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_MODE=shift ECO_OUTPUT=$@
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/eco_shift.spef flow/eco.tcl
+	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/eco_shift.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
+	  ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_OUTPUT=$@
+
+# Extraction of an ECO database with the platform's rules, as the finish
+# stage does for final.odb
+$(FLOW_BUILD)/eco_shift.spef $(FLOW_BUILD)/eco.spef: %.spef: %.odb
+	rm -f $@.partial
+	echo 'read_db $<; define_process_corner -ext_model_index 0 X;' \
+	  'extract_parasitics -ext_model_file $(RCX_RULES_FILE); write_spef $@.partial' \
+	  | openroad -no_init -exit > $(basename $@)_spef.log 2>&1
+	grep -q '^\*D_NET' $@.partial
+	mv $@.partial $@
 
 # The stream reads the flow's final DEF, which is written from the ECO
 # database first.
@@ -109,22 +127,25 @@ place-report: $(FLOW_BUILD)/placed.odb
 	$(ORFS) elapsed
 
 # Trunk arrival at the regional gates, insertion delay, skew and the
-# gated share, from the tree onwards; fails on a missed target. The bad
+# gated share, from the tree onwards; fails on a missed target. The final
+# report reads the streamed ECO database with its extraction. The bad
 # input is a copy of the tree with the control branch buffer moved to the
 # far corner of the core.
 .PHONY: clock-report clock-report-final clock-report-fault
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/cts.odb
 
-clock-report-final: $(FLOW_BUILD)/final.odb
-	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final.spef
+clock-report-final: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef
+	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/eco.odb CLOCK_SPEF=$(FLOW_BUILD)/eco.spef
 
 clock-report-fault: $(FLOW_BUILD)/cts.odb
 	mkdir -p $(FLOW_BUILD)/faults
+	rm -f $(FLOW_BUILD)/faults/trunk_moved.odb
 	echo 'read_db $(FLOW_BUILD)/cts.odb; set inst [[ord::get_db_block] findInst clock_branch_control_buffer];' \
 	  '$$inst setPlacementStatus PLACED; $$inst setLocation 190000 5000;' \
-	  'write_db $(FLOW_BUILD)/faults/trunk_moved.odb' \
+	  'puts "moved [$$inst getName]"; write_db $(FLOW_BUILD)/faults/trunk_moved.odb' \
 	  | openroad -no_init -exit > $(FLOW_BUILD)/faults/trunk_moved.log 2>&1
+	grep '^moved clock_branch_control_buffer' $(FLOW_BUILD)/faults/trunk_moved.log
 	! $(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/faults/trunk_moved.odb \
 	  > $(FLOW_BUILD)/faults/report_clock.log 2>&1
 	grep '^FAIL trunk_window_slow' $(FLOW_BUILD)/faults/report_clock.log

@@ -1,13 +1,14 @@
 set limit_percent 28.0
 
-if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
-  puts "FAIL vt_share: no database (ODB)"
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : ""}]
+if {$database eq "" || ![file readable $database]} {
+  puts "FAIL vt_share: no readable database '$database' (ODB)"
   exit 1
 }
-read_db $::env(ODB)
+read_db $database
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
-  puts "FAIL vt_share: $::env(ODB) holds no block"
+  puts "FAIL vt_share: $database holds no block"
   exit 1
 }
 
@@ -37,14 +38,14 @@ foreach inst [$block getInsts] {
   dict incr counts $flavour
 }
 if {[llength $unknown]} {
-  puts "FAIL vt_share: [llength $unknown] cells of no known flavour, first [lindex $unknown 0]"
+  puts "FAIL vt_share: [llength $unknown] cells of no known flavour, first [lindex $unknown 0], on $database"
   exit 1
 }
 
 # SHARE
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {$total == 0} {
-  puts "FAIL vt_share: no standard cells in $::env(ODB)"
+  puts "FAIL vt_share: no standard cells in $database"
   exit 1
 }
 foreach flavour {R L SL} {
@@ -56,6 +57,6 @@ dict for {kind count} $skipped {
 }
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 set verdict [expr {$share <= $limit_percent ? "PASS" : "FAIL"}]
-puts [format "%s vt_share: SLVT %d of %d standard cells (%.1f%%), limit %.0f%%" \
-  $verdict [dict get $counts SL] $total $share $limit_percent]
+puts [format "%s vt_share: SLVT %d of %d standard cells (%.1f%%), limit %.0f%%, on %s" \
+  $verdict [dict get $counts SL] $total $share $limit_percent $database]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

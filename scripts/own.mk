@@ -14,8 +14,33 @@ KIT_LIBS := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
 .PHONY: xcheck scan-shift vt-check own-faults
 
 # FOUR-STATE CHECK
-xcheck:
-	scripts/xcheck.sh $(OWN_DIR)/xcheck
+# Icarus simulates the synthesized netlist, because it rejects the RTL at
+# every bit or part select after a variable index into a packed array
+# (lane_key[i][1:0] in tld_header_decode), with every language setting.
+xcheck: $(OWN_DIR)/cells.v $(FLOW_BUILD)/synth.odb
+	scripts/xcheck.sh $(OWN_DIR)/xcheck $(FLOW_BUILD)/synth.v $(OWN_DIR)/cells.v
+
+# The faults of the four-state check are RTL copies, so each is synthesized
+# here onto the kit's RVT cells, and so is the unchanged RTL as their good
+# input: folder, replacement file or nothing. ABC reads no compressed
+# Liberty, so the files are unpacked into the folder first. SIMPLE leads
+# the libraries that ABC maps to, because ABC stops with status B on the
+# merged library when INVBUF leads.
+XCHECK_LIBS := $(foreach kind,SEQ SIMPLE INVBUF AO OA, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_RVT_TT_nldm_2*.lib*))
+XCHECK_LIB_NAMES := $(notdir $(XCHECK_LIBS:.gz=))
+XCHECK_RTL = $(foreach file,$(sort $(wildcard rtl/*.sv)),$(if $(filter $(notdir $(file)),$(notdir $(2))),$(2),$(file)))
+
+define xcheck_netlist
+[ "$(words $(XCHECK_LIBS))" -eq 5 ] && mkdir -p $(1) \
+  $(foreach lib,$(XCHECK_LIBS),&& gzip -dcf $(lib) > $(1)/$(notdir $(lib:.gz=))) \
+  && TMPDIR=/tmp yosys -q -l $(1)/synth.log -p "$(foreach lib,$(XCHECK_LIB_NAMES),read_liberty -lib $(1)/$(lib);) \
+  read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib; \
+  read_slang --top toyon_tld $(XCHECK_RTL); synth -top toyon_tld -flatten; \
+  dfflibmap -liberty $(1)/$(firstword $(XCHECK_LIB_NAMES)); \
+  abc $(foreach lib,$(wordlist 2,5,$(XCHECK_LIB_NAMES)),-liberty $(1)/$(lib)); opt_clean; \
+  write_verilog -noattr $(1)/netlist.v" > /dev/null
+endef
 
 # SCAN SHIFT
 $(OWN_DIR)/cells.v:
@@ -51,13 +76,14 @@ vt-check:
 # and a nonzero exit.
 FAULT_DIR := $(OWN_DIR)/faults
 
-# Database copy with 6,000 RVT cells moved to their SLVT twins
+# Database copy with 12,000 RVT cells moved to their SLVT twins, enough to
+# pass the limit on the placed and on the routed database
 define vt_fault_tcl
 read_db $(OWN_ODB)
 set db [ord::get_db]
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {$$moved >= 6000} break
+  if {$$moved >= 12000} break
   set name [[$$inst getMaster] getName]
   if {![regsub {_R$$} $$name _SL twin_name]} continue
   set twin [$$db findMaster $$twin_name]
@@ -85,16 +111,24 @@ own-faults: $(OWN_DIR)/cells.v
 	$(file >$(OWN_DIR)/vt_fault.tcl,$(vt_fault_tcl))
 
 # Good inputs
-	-scripts/xcheck.sh $(FAULT_DIR)/good_xcheck > $(FAULT_DIR)/good_xcheck.log 2>&1
+	-{ $(call xcheck_netlist,$(FAULT_DIR)/netlist_good,) \
+	  && scripts/xcheck.sh $(FAULT_DIR)/good_xcheck $(FAULT_DIR)/netlist_good/netlist.v $(OWN_DIR)/cells.v; } \
+	  > $(FAULT_DIR)/good_xcheck.log 2>&1
 	-{ $(call scan_shift,$(FAULT_DIR)/good_scan,); } > $(FAULT_DIR)/good_scan-shift.log 2>&1
 	-ODB=$(OWN_ODB) $(OPENROAD) scripts/check_vt.tcl > $(FAULT_DIR)/good_vt_share.log 2>&1
 
 # Bad inputs
 	grep -q 'lat_valid <= 1.b0;' rtl/tld_latency_out.sv
 	sed '/lat_valid <= 1.b0;/d' rtl/tld_latency_out.sv > $(FAULT_DIR)/rtl/tld_latency_out.sv
+	sed '0,/state *<= IDLE;/{/state *<= IDLE;/d}' rtl/tld_control.sv > $(FAULT_DIR)/rtl/tld_control.sv
+	! cmp -s rtl/tld_control.sv $(FAULT_DIR)/rtl/tld_control.sv
 	$(OPENROAD) $(OWN_DIR)/vt_fault.tcl > $(FAULT_DIR)/vt_fault_build.log 2>&1
-	@$(call fault_case,lat_valid_unreset,xcheck,scripts/xcheck.sh $(FAULT_DIR)/xcheck_unreset $(FAULT_DIR)/rtl/tld_latency_out.sv)
-	@$(call fault_case,clockless_reset,xcheck,scripts/xcheck.sh $(FAULT_DIR)/xcheck_clockless +clockless_reset)
+	@$(call fault_case,lat_valid_unreset,xcheck,$(call xcheck_netlist,$(FAULT_DIR)/netlist_unreset,$(FAULT_DIR)/rtl/tld_latency_out.sv) \
+	  && scripts/xcheck.sh $(FAULT_DIR)/xcheck_unreset $(FAULT_DIR)/netlist_unreset/netlist.v $(OWN_DIR)/cells.v)
+	@$(call fault_case,apb_state_unreset,xcheck,$(call xcheck_netlist,$(FAULT_DIR)/netlist_state,$(FAULT_DIR)/rtl/tld_control.sv) \
+	  && scripts/xcheck.sh $(FAULT_DIR)/xcheck_state $(FAULT_DIR)/netlist_state/netlist.v $(OWN_DIR)/cells.v)
+	@$(call fault_case,clockless_reset,xcheck,scripts/xcheck.sh $(FAULT_DIR)/xcheck_clockless \
+	  $(FAULT_DIR)/netlist_good/netlist.v $(OWN_DIR)/cells.v +clockless_reset)
 	@$(call fault_case,chain_cut,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_cut,FAULT=cut))
 	@$(call fault_case,chain_swap,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_swap,FAULT=swap))
 	@$(call fault_case,chain_report_missing,scan-shift,$(call scan_shift,$(FAULT_DIR)/scan_no_report,REPORT=$(FAULT_DIR)/none.txt))

@@ -23,9 +23,9 @@ set block [ord::get_db_block]
 set failures 0
 proc verdict {name passed text} {
   if {$passed} {
-    puts "PASS $name $text"
+    puts "PASS $name $text on $::inputs"
   } else {
-    puts "FAIL $name $text"
+    puts "FAIL $name $text on $::inputs"
     incr ::failures
   }
 }
@@ -36,12 +36,18 @@ proc verdict {name passed text} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file readable $::env(CLOCK_SPEF)]} {
+    puts "FAIL parasitics: $::env(CLOCK_SPEF) does not exist, for $database"
+    exit 1
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(CLOCK_SPEF)
   }
+  set inputs "$database with $::env(CLOCK_SPEF)"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  set inputs "$database with placement estimates"
 }
 
 # Arrivals are read late at the slow corner and early at the fast one,

@@ -74,7 +74,15 @@ if {$fault eq "cut"} {
   fail "unknown fault $fault"
 }
 
-write_verilog $out/netlist.v
+# Fill and decap cells of the routed database have no logic model
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    dict set physical $name 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $out/netlist.v
 
 # SIMULATION TABLE
 set design_flops 0

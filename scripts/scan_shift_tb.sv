@@ -180,30 +180,47 @@ endmodule
 
 // CLOCK GATE MODEL
 // Yosys' read_liberty gives no model for the integrated clock gate, so it
-// is written here for each Vt: a latch open while CLK is low.
-module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  reg enabled;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enabled <= ENA | SE;
-  assign GCLK = CLK & enabled;
+// is written here for every size and Vt of the kit: a latch open while CLK
+// is low.
+`define CLOCK_GATE(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enabled; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enabled <= ENA | SE; \
+  assign GCLK = CLK & enabled; \
 endmodule
 
-module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-  reg enabled;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enabled <= ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-
-module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
-  reg enabled;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enabled <= ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
 
 module TAPCELL_ASAP7_75t_L;
 endmodule

@@ -233,3 +233,14 @@ module xcheck_tb;
   end
 
 endmodule
+
+// CLOCK GATE MODEL
+// Yosys' read_liberty gives no model for the integrated clock gate, so it
+// is written here: a latch open while CLK is low.
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled <= ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule

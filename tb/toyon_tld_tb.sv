@@ -170,9 +170,11 @@ module toyon_tld_tb;
     cycle <= cycle + 1;
 
   // WATCHDOG
+  // A long case moves the limit on before it starts.
   initial begin : watchdog
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    #(real'(watchdog_ns));
+    while ($realtime < real'(watchdog_ns))
+      #(real'(watchdog_ns) - $realtime);
     fail($sformatf("watchdog: run %s not finished after %0d ns", test_name, watchdog_ns));
     $display("BENCH FAIL");
     $finish;
@@ -1063,6 +1065,64 @@ module toyon_tld_tb;
     end
     stim.traffic(100, 80, 3, 4, 0, 0, 30);
     drain();
+
+    for (int d = 0; d < 2; d++)
+      read_behind_forwarded_lookup(d);
+  endtask
+
+  // A forwarded lookup keeps its bank slot without a read, so in a lone flit the last read of
+  // a bank can come one slot after the flit's other work. Its record and its one unresolved
+  // count must still come out, and the count must stay exact while the link is idle.
+  task automatic read_behind_forwarded_lookup(int d);
+    logic [63:0]  address [2];
+    logic [127:0] install [2];
+    logic [127:0] forwarded [2];
+    logic [127:0] unresolved [3];
+
+    open_case($sformatf("lone flits with a read behind a forwarded lookup on %s", d ? "B" : "A"));
+    foreach (address[i])
+      address[i] = stim.random64();
+    install[0] = stim.install(10, 2, address[0], stim.filler_tag());
+    install[1] = stim.install(16, 0, address[1], stim.filler_tag());
+    forwarded[0] = stim.lookup(10, 2, stim.filler_tag());
+    forwarded[1] = stim.lookup(16, 0, stim.filler_tag());
+    unresolved[0] = stim.lookup(12, 1, stim.filler_tag());
+    unresolved[1] = stim.lookup(14, 2, stim.filler_tag());
+    unresolved[2] = stim.lookup(18, 3, stim.filler_tag());
+
+    // a reserved flit type leaves every entry of d invalid
+    stim.send(d, 4'd2);
+    drain();
+
+    // bank 0 slots: forwarded lookup, read, install
+    wait_cycles(100);
+    stim.headers[d].push_back(install[0]);
+    stim.headers[d].push_back(forwarded[0]);
+    stim.headers[d].push_back(unresolved[0]);
+    stim.send(d);
+    expect_record(d, install[0], 4'b0001, "install", 1, address[0]);
+    expect_record(d, forwarded[0], 4'b0001, "lookup forwarded from the install", 1,
+                  {address[0][63:16], forwarded[0][79:64]});
+    expect_record(d, unresolved[0], 4'b0100, "read behind the forwarded lookup", 1, {48'd0, unresolved[0][79:64]});
+    settle_expectations();
+    wait_cycles(100);
+    apb_check(0, counter_address(d, UNRESOLVED), 0, 0, model.counter[d][UNRESOLVED], '1, CORE_ACCESS_LIMIT,
+              "counter UNRESOLVED after the first lone flit");
+
+    // bank 0 slots: read, forwarded lookup, read, install
+    wait_cycles(100);
+    stim.headers[d].push_back(unresolved[1]);
+    stim.headers[d].push_back(install[1]);
+    stim.headers[d].push_back(forwarded[1]);
+    stim.headers[d].push_back(unresolved[2]);
+    stim.send(d);
+    expect_record(d, unresolved[1], 4'b0100, "read ahead of the forwarded lookup", 1, {48'd0, unresolved[1][79:64]});
+    expect_record(d, forwarded[1], 4'b0001, "lookup forwarded from the install", 1,
+                  {address[1][63:16], forwarded[1][79:64]});
+    expect_record(d, unresolved[2], 4'b0100, "read behind the forwarded lookup", 1, {48'd0, unresolved[2][79:64]});
+    settle_expectations();
+    wait_cycles(100);
+    close_case();
   endtask
 
   task automatic test_tags();
@@ -1782,6 +1842,7 @@ module toyon_tld_tb;
     apb_check(1, COMMAND_ADDRESS, 1, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND clear");
     model.clear_counters();
     check_counters("after COMMAND clear");
+    counter_carries();
 
     // registers that reject an access
     unmapped = '{12'h00C, 12'h018, 12'h020, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'h300, 12'h800, 12'hFFC};
@@ -1840,6 +1901,34 @@ module toyon_tld_tb;
     check_time("scan mode");
     stim.traffic(30, 100, 0, 4, 10);
     drain();
+  endtask
+
+  // The 32-bit wrap is out of reach of a short run, so FLITS of both directions is taken
+  // from 0 to 2^17 with null flits at full rate and read exactly at 2^k - 2, 2^k - 1 and 2^k
+  // for each carry into bits 4 to 17.
+  task automatic counter_carries();
+    watchdog_ns += 600000;
+    for (int k = 4; k <= 17; k++) begin
+      send_null_flits((1 << k) - 2 - int'(model.counter[0][FLITS]));
+      for (int step = 0; step < 3; step++) begin
+        if (step > 0)
+          send_null_flits(1);
+        drain();
+        for (int d = 0; d < 2; d++)
+          apb_check(0, counter_address(d, FLITS), 0, 0, model.counter[d][FLITS], '1, CORE_ACCESS_LIMIT,
+                    $sformatf("counter FLITS of direction %s near 2^%0d", d ? "B" : "A", k));
+      end
+    end
+  endtask
+
+  // Back to back on both directions; the queues are topped up as they run down
+  task automatic send_null_flits(int count);
+    for (int i = 0; i < count; i++) begin
+      while (stim.beat_queue[0].size() > 64)
+        @(posedge core_tick);
+      stim.send(0, 4'd0);
+      stim.send(1, 4'd0);
+    end
   endtask
 
   // With scan_mode high every domain runs on scan_clk alone. While scan_clk is held low and

@@ -1,0 +1,54 @@
+# TRUNK ARRIVAL REPORT
+# core_clk at the five regional gates and in the register trees below them,
+# on the streamed database with its extraction. Each corner is timed in an
+# OpenROAD session of its own and adds its section to the report.
+TRUNK_ODB    ?= $(FLOW_BUILD)/eco.odb
+TRUNK_SPEF   ?= $(FLOW_BUILD)/eco.spef
+TRUNK_REPORT ?= $(abspath $(BUILD)/reports/trunk.txt)
+TRUNK_PART    = $(basename $(TRUNK_REPORT))_$$corner
+
+.PHONY: trunk-report trunk-report-fault
+trunk-report: $(TRUNK_ODB) $(TRUNK_SPEF)
+	@mkdir -p $(dir $(TRUNK_REPORT))
+	@rm -f $(TRUNK_REPORT); status=0; \
+	for corner in slow fast; do \
+	  rm -f $(TRUNK_PART).txt; \
+	  $(call FLOW_RUN,scripts/report_trunk.tcl) CORNERS=$$corner RUN_LOG_NAME_STEM=report_trunk_$$corner \
+	    TRUNK_ODB=$(TRUNK_ODB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_OUT=$(TRUNK_PART).txt > $(TRUNK_PART).log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ]; then \
+	    status=1; \
+	    grep -qs '^FAIL' $(TRUNK_PART).txt \
+	      || echo "FAIL trunk_$$corner: session stopped with status $$result (see $(TRUNK_PART).log)" >> $(TRUNK_PART).txt; \
+	  fi; \
+	  cat $(TRUNK_PART).txt >> $(TRUNK_REPORT); \
+	  echo >> $(TRUNK_REPORT); \
+	done; \
+	cat $(TRUNK_REPORT); \
+	exit $$status
+
+# FAULTS
+# The control branch buffer swapped for a hold buffer must open the window
+# at both corners. A SPEF without the trunk nets (names starting clock_)
+# leaves them without parasitics, which must fail as well.
+TRUNK_FAULTS := $(abspath $(BUILD)/reports/faults)
+
+trunk-report-fault: $(TRUNK_ODB) $(TRUNK_SPEF)
+	mkdir -p $(TRUNK_FAULTS)
+	rm -f $(TRUNK_FAULTS)/branch_slow.odb
+	echo 'read_db $(TRUNK_ODB); set inst [[ord::get_db_block] findInst clock_branch_control_buffer];' \
+	  '$$inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL];' \
+	  'puts "swapped [$$inst getName] to [[$$inst getMaster] getName]";' \
+	  'write_db $(TRUNK_FAULTS)/branch_slow.odb' \
+	  | openroad -no_init -exit > $(TRUNK_FAULTS)/branch_slow.log 2>&1
+	grep '^swapped clock_branch_control_buffer to HB4xp67' $(TRUNK_FAULTS)/branch_slow.log
+	! $(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(TRUNK_FAULTS)/branch_slow.odb \
+	  TRUNK_REPORT=$(TRUNK_FAULTS)/branch_slow.txt > $(TRUNK_FAULTS)/branch_slow_report.log 2>&1
+	grep '^FAIL trunk_window_slow' $(TRUNK_FAULTS)/branch_slow.txt
+	grep '^FAIL trunk_window_fast' $(TRUNK_FAULTS)/branch_slow.txt
+	awk '/^\*NAME_MAP/ { names = 1 } /^\*PORTS/ { names = 0 } names && $$2 ~ /^clock_/ { trunk[$$1] = 1 } \
+	  /^\*D_NET/ { skip = ($$2 in trunk) } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(TRUNK_SPEF) > $(TRUNK_FAULTS)/no_trunk.spef
+	! $(MAKE) --no-print-directory trunk-report TRUNK_SPEF=$(TRUNK_FAULTS)/no_trunk.spef \
+	  TRUNK_REPORT=$(TRUNK_FAULTS)/no_trunk.txt > $(TRUNK_FAULTS)/no_trunk_report.log 2>&1
+	grep '^FAIL parasitics' $(TRUNK_FAULTS)/no_trunk.txt
