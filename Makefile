@@ -101,6 +101,7 @@ signoff: gds
 	$(MAKE) --no-print-directory trunk-report-fault || status=1; \
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
 	$(MAKE) --no-print-directory bumps-check bumps-check-fault || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-faults || status=1; \
 	exit $$status
 
 # RISK PATHS

@@ -203,12 +203,11 @@ Murphi run of ``make model``.
        instead of four. The north-east corner drops 9.3 mV at the plan's
        own densities, not 14.9 mV.
      - medium
-     - Open. The plan's estimate should follow the macro feed and name the
-       macro row as the worst place. The missing VSS strap of each MY macro
-       would overlap the 0.5 um halo of its R0 neighbour (42.91 to 43.03 um
-       for cache A), and more V5 cuts need wider M5 straps.
-     - sign-off IR drop, with ``ir/VSS.voltage.csv`` read at the macro row
-       as well as at the north band
+     - The plan's estimate now follows the macro feed. No grid change: in
+       run r04 the worst drop at a macro's pins was 6.4 mV (VDD) and 8.0 mV
+       (VSS), within the limit. The MY macros keep three VSS straps.
+     - sign-off IR drop of run r04, ``ir/VSS.voltage.csv`` read at the
+       macro row
    * - R17
      - The M3 straps of the columns at x = 50.57, 72.17, 126.17 and
        147.77 um stop above the macro halo. Each rail between cache A and
@@ -220,10 +219,11 @@ Murphi run of ``make model``.
        with twice that density. The totals, 11.8 and 13.2 mV, stay within
        the limit.
      - low
-     - Open. M3 straps at the channel edges, in the macro row only, would
-       halve the span. The column rule of ``flow/pdn_check.tcl`` would then
-       have to allow them below the macros' top edge.
-     - sign-off IR drop at the rails beside the macro pairs
+     - No change. Run r04 measured the block's worst drop there, 1.80%
+       (11.4 mV) at (147.4, 17.0) um beside cache B, within the 3% limit.
+       M3 straps at the channel edges would halve the span if the margin is
+       ever needed.
+     - sign-off IR drop of run r04 at the rails beside the macro pairs
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``

@@ -194,12 +194,24 @@ worst static drop per rail             from the sign-off IR run, limit 3%
 Timing model
 ------------
 
-The timing model is a Liberty view for each corner (SS, TT and FF), each
-written in a session of its own. It is written from an SDC without
-``set_driving_cell``, because the clock driver's delay would otherwise be
-counted into every arc. Its arcs refer to the core_clk, apb_clk and ts_clk
-pins and include the block's clock insertion. The model covers ``func``. The
-scan ports are timed in ``shift`` by the block's SDC.
+The timing model is a Liberty view for SS and one for FF, each written in
+an OpenROAD session of its own from the routed layout with its extraction.
+It is written from an SDC without ``set_driving_cell`` and ``set_load``,
+because the model would otherwise count the clock driver's delay into every
+arc and add its own load on top of the SDC's. Its arcs refer to the
+core_clk, apb_clk and ts_clk pins and include the block's clock insertion.
+The model covers ``func``. The scan ports are timed in ``shift`` by the
+block's SDC. VDD and VSS are supply pins of the model.
+
+==========================  ==================  ==================
+Arc (run r04)               SS, ps              FF, ps
+==========================  ==================  ==================
+flit_a_data setup / hold    136.4 / 92.4        17.7 / 94.5
+flit_b_data setup / hold    129.1 / 83.6        14.3 / 81.9
+rec_a_data clock to output  470.5               273.8
+lat_data clock to output    451.1               261.4
+core_clk insertion          226.6 to 299.1      145.1 to 190.5
+==========================  ==================  ==================
 
 The macros have only a typical Liberty, derated by 10%, and every figure that
 depends on a macro path is an estimate.
@@ -207,7 +219,8 @@ depends on a macro path is an estimate.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout.
+``make views`` builds every view from the streamed database, and ``make
+signoff`` builds them after the sign-off run.
 
 ==============  ============================================================
 View            Content
@@ -217,9 +230,38 @@ GDS             the block layout, with the eight macros as empty cells named
                 no layout
 LEF             outline, signal pins, obstructions on M1 to M7, supply pins
                 on M9
-Liberty         the timing model, one file for each corner
-netlist         the final Verilog netlist with scan and clock tree
-SPEF            extracted parasitics (ASAP7 has one RC set)
-SDC             ``func`` and ``shift`` constraints
-clock report    trunk arrival at each of the five regional clock gates
+Liberty         the timing model at SS and at FF
+netlist         the final Verilog netlist with scan and clock tree, with and
+                without supply pins
+SPEF            extracted parasitics (ASAP7 has one RC set for both corners)
+SDC             ``func`` and ``shift`` as written on the routed layout, with
+                every reference resolved
+trunk report    trunk arrival at each of the five regional clock gates and
+                the trees below them, at SS and FF (``make trunk-report``)
 ==============  ============================================================
+
+``make views-check`` holds the views against each other and against the
+layout: the same 31 ports (1,840 bits) with the same directions in the
+netlists, LEF, both Liberty files and SPEF, and their names on the GDS
+labels; every LEF pin inside the outline on its planned edge and layer;
+every SDC object present in the netlist; and every arc of the model within
+5 ps of full timing of the routed layout at its corner. The 5 ps allows for
+the output wire's resistance, which the model leaves out (about 2 ps). The
+check was seen failing on a renamed pin, a moved pin, a shifted arc and a
+fast model with slow delays. It ran on run r04's streamed database.
+
+What the block does not guarantee
+---------------------------------
+
+- Hold at the chip's side of an output port from the model alone. The
+  model has one clock-to-output arc per edge, the latest path, and the
+  earliest output at FF is up to 48 ps sooner (``rec_a_data``: 225.7 ps
+  against 273.8 ps). Output hold must be timed with the netlist and SPEF,
+  or with that margin.
+- Input slew dependence. The model's setup and hold values are single
+  numbers at zero input slew.
+- OCV and uncertainty. The model carries no derates or uncertainty, and the
+  chip must apply its own.
+- The block's IR figure for any other bump array than the one above.
+- Sign-off. Run r04 ended SIGNOFF FAIL with shift hold and slew open (see
+  ``signoff/pending``); the views are those of that layout.

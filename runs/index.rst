@@ -11,6 +11,7 @@ Run    Date        Stage reached   WNS ps    TNS ps    Hold ps   Overflow  DRC  
 r01    2026-12-22  placement       +110      0         not run   0         --     48,346      7,270 (9,517 with macros)
 r02    2026-12-22  GDS, sign-off   +39       0         +14       0         0      60,094      8,400 (10,647 with macros)
 r03    2026-12-22  GDS, sign-off   +24       0         +6        0         0      60,114      8,403 (10,650 with macros)
+r04    2026-12-23  GDS, sign-off   +6        0         +6        0         0      61,807      8,571 (10,818 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -21,3 +22,9 @@ Records:
   the first whole sign-off run (full1).
 - `r03 <r03_clean_signoff.rst>`_: the flow rebuilt by make on the frozen RTL
   and the whole sign-off run recorded in ``signoff.csv``.
+- `r04 <r04_make_signoff.rst>`_: ``make signoff`` from a clean checkout with
+  the closure fixes; IR drop, rail shorts, scan_out hold and the rtl check
+  met, shift hold and slew open. The closure classes have their own
+  records: `IR drop <r04_ir_drop.rst>`_, `shift hold <r04_shift_hold.rst>`_,
+  `slew, rail shorts and rtl <r04_slew_shorts_rtl.rst>`_ and
+  `tests <r04_tests.rst>`_.

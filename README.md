@@ -12,55 +12,64 @@ It is one flat block, `toyon_tld`, in ASAP7 at 1.0625 GHz with eight
 
 ![routed layout](runs/routed.png)
 
-Cells of the routed design by unit (run r03): direction A in blues (dark:
+Cells of the routed design by unit (run r04): direction A in blues (dark:
 flit unpack, light: record formatter), direction B in greens, tag tracker
 red, latency output orange, control purple, clock and repair buffers grey,
 macros dark grey.
 
-**Status: not signed off.** The design is routed to GDS by `make gds` and
-has had a whole sign-off run on that layout (r03, SIGNOFF FAIL), with its
-figures recorded in `runs/signoff.csv`. What fails stands in
-`signoff/pending` with its figure: hold in the shift mode, static IR drop,
-16 supply rail shorts at the macro tops, one slew pin pair at the core clock
-mux, and the rtl check, which has not been diagnosed yet while equiv and the
-gate-level runs pass. The RTL is frozen at commit 95d1f09; a later RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+**Status: not signed off.** Run r04 is `make signoff` from a clean checkout
+of commit 2fd535d. Its ECO round stopped on a router error (DRT-1231) and
+was resumed in the same checkout with the ECO script of commit c280323,
+which routed the design again; the stages before it are those of
+2fd535d. The sign-off command gave SIGNOFF FAIL. Two rows stand in
+`signoff/pending` with their figures: hold in the shift mode (49 endpoints,
+-226 ps at SS) and slew (33 pins, worst 0.3282 ns against 0.32). Both have
+a committed fix that no `make signoff` run has carried yet (see
+`runs/r04_make_signoff.rst`). The RTL is frozen at commit 95d1f09; a later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | bench, workload |
-| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | bench, workload |
-| Latency results dropped at 74% occupancy | 0 | 0 | bench, workload |
-| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,346 after synthesis | r01 |
-| Starting utilization | 53% | 53.1% | r01 |
-| Outline | 2:1, long edge north | 198.72 x 99.36 um die | r01 |
-| Setup slack at SS, placed, ideal clocks | no worse than -47 ps | +110 ps | r01 |
-| Setup slack at SS, routed, extracted, func | at least 0 | +24 ps | r03 |
-| Hold slack at FF, func | at least 0 | +6 ps | r03 |
-| Hold slack in shift | at least 0 | -238 ps at SS | r03, open |
-| core_clk insertion delay at SS | at most 350 ps | 322 ps | r03 |
-| core_clk skew at the registers, SS / FF | at most 80 ps | 71 / 35 ps | r03 |
-| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 15.3 / 12.3 ps | r03 |
-| Core flops behind a regional gate | at least 85% | 87.9% | r03 |
-| SLVT share of cells | at most 28% | 17.1% placed | CI run of commit 76b88d0 |
-| Static IR drop per rail, 2.5 mW per macro | at most 3% | 13.2% | r03, open |
-| DRC and LVS | clean | pass | r03 |
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF FAIL | r03 |
+| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r04, bench workload |
+| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | r04, bench workload |
+| Latency results dropped at 74% occupancy | 0 | 0 | r04, bench workload |
+| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,678 after synthesis, 61,807 placed | r04 |
+| Starting utilization | 53% | 53% | r04 |
+| Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r04 |
+| Setup slack at SS, routed, extracted, func | at least 0 | +6.4 ps | r04 |
+| Hold slack at FF, func | at least 0 | +6.0 ps | r04 |
+| Hold slack in shift, SS | at least 0 | -226 ps, open | r04 |
+| core_clk insertion delay at SS | at most 350 ps | 322.1 ps | r04, trunk report on eco.odb |
+| core_clk skew at the registers, SS / FF | at most 80 ps | 62.1 / 33.7 ps | r04, trunk report on eco.odb |
+| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 14.6 / 12.3 ps | r04, trunk report on eco.odb |
+| Core flops behind a regional gate | at least 85% | 87.9% of 10,235 | r04 |
+| SLVT share of cells | at most 28% | 15.7% | r04, routed database |
+| Static IR drop per rail, 2.5 mW per macro | at most 3% | 1.80% (11.4 mV) | r04 |
+| Slew | at most 0.32 ns | 0.3282 ns on 33 pins, open | r04 |
+| DRC and LVS | clean | pass | r04 |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF FAIL | r04 |
 
-Run r01 used the RTL of commit f408d64, run r02 that of commit d0fc8d8 and run r03 the frozen RTL of commit 95d1f09 with the flow of commit 76b88d0.
-The block is flat, so its sign-off timing is its flat timing. Power and IR
-drop rest on the SRAM's typical-only Liberty and are estimates.
+Run r04's flow ran on commit 2fd535d with the frozen RTL of commit 95d1f09,
+and its ECO round on commit c280323. The block is flat, so its sign-off
+timing is its flat timing. Power (61.8 mW at SS on the workload, 27.4 mW of
+it in the macros) and IR drop rest on the SRAM's typical-only Liberty and
+are estimates. The clock figures come from the trunk report
+(`runs/r04_trunk_report.rst`) on the streamed database with its own
+extraction, read by the scripts of commit f05a4cd.
 
-Checks of our own that stand beside the sign-off command: the four-state
-reset check (Icarus, on a Yosys-elaborated copy of the RTL, because Icarus 13
-cannot parse the RTL's part-selects of indexed packed arrays; a missing
-reset that a case default recovers is not caught there), the scan shift
-simulation through all 16 chains, the SLVT share, the clock report, and the
-floorplan and scan target check. Each is shown failing on planted faults
-(`make own-faults floorplan-check-faults clock-report-fault`).
+Checks of our own that stand beside the sign-off command, each shown
+failing on planted faults: the four-state reset check (Icarus on the
+synthesized netlist with cell models from the kit's Liberty), the scan shift
+simulation through all 16 chains, the SLVT share, the clock report and the
+trunk arrival report, the floorplan and scan target check, and the bump
+feed check (`make own-faults floorplan-check-faults clock-report-fault
+trunk-report-fault bumps-check-fault`). In run r04 the scan shift check
+failed on the routed netlist, which held fill cells and an ICGx5 without a
+model; with the fix of commit f05a4cd it passes on the same database
+(16 chains, 10,351 flops).
 
 ## Layout of the repository
 
@@ -75,6 +84,22 @@ floorplan and scan target check. Each is shown failing on planted faults
 | `doc/` | specification (`interface.rst`, `plan.rst`), review, integration notes |
 | `runs/` | run table, run records, layout pictures |
 
+## Hand-off views
+
+`make views` builds, from the streamed database `build/flow/eco.odb` and its
+stream, the set for the chip team under `build/views/`: GDS, a LEF abstract
+(supply pins on M9), Liberty timing models at SS and FF, the netlist with
+and without supply pins, SPEF, and the `func` and `shift` SDC as written on
+the routed layout. `make views-check` holds them against each other (ports,
+directions and widths in netlist, LEF, Liberty, SPEF and GDS labels; each
+LEF pin on its planned edge and layer; every model arc within 5 ps of full
+timing of the routed layout at each corner), and `make views-check-faults`
+shows it failing on a renamed pin, a moved pin, a shifted arc, slow delays
+in the fast model, a missing view and an unreadable LEF. These ran on a copy
+of run r04's streamed database (33 checks passed, 6 faults caught);
+`make views` has not yet run inside a `make signoff` run. The trunk arrival
+report is `make trunk-report`; its r04 excerpt is `runs/r04_trunk_report.rst`.
+
 ## Building and testing
 
 The test command, which CI runs:
@@ -85,10 +110,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its own placement checks,
 `signoff run --early` on the placed database, the floorplan and scan target
 check with the faults that it must catch, the four-state check, the SLVT
-share and the scan shift simulation. `make signoff` builds everything to GDS
-from a clean checkout and runs the whole sign-off and every own check. `make model` runs the Murphi models
-(outside CI; it needs the Debian package rumur).
+share and the scan shift simulation, and prints how many of these parts
+passed and failed. `.ci/run` installs the Debian and Python packages that it
+uses and runs with an empty HOME.
+
+`make signoff` builds everything to GDS from a clean checkout, runs the
+whole sign-off, every check of our own with its planted faults, and the
+hand-off views with their check. It takes about three hours at 8 threads.
+`make model` runs the Murphi models (outside CI; it needs the Debian package
+rumur).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, and KLayout's
-Python module for the layout pictures.
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Icarus Verilog,
+Verilator, and KLayout's Python module for the views check and the layout
+pictures.
