@@ -29,6 +29,9 @@ a committed fix that no `make signoff` run has carried yet (see
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit.
 
+Release: none yet. Release 1.0 waits for a `make signoff` run that carries
+the shift hold and slew fixes.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -116,7 +119,9 @@ uses and runs with an empty HOME.
 
 `make signoff` builds everything to GDS from a clean checkout, runs the
 whole sign-off, every check of our own with its planted faults, and the
-hand-off views with their check. It takes about three hours at 8 threads.
+hand-off views with their check. At 8 threads it takes four to five hours,
+because each ECO round meets the router stop described in run r04 and
+routes the whole design again.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
