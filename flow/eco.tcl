@@ -4,11 +4,6 @@ read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# In the shift round scan_en is left free: OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1 (see flow/shift_hold.tcl).
-if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/route.tcl
 set block [ord::get_db_block]

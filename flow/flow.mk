@@ -82,28 +82,22 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FINISH_SCRIPTS)
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
-# ECO ROUNDS
+# ECO ROUND
 # Timing repair on the final database with its extracted parasitics, then
-# incremental routing of the touched nets only. The shift round repairs
-# hold with the shift constraints first, and the functional round comes
-# last, so that the functional margins are those of the streamed layout.
-# eco.odb is the database that is streamed and signed off.
+# incremental routing of the touched nets only; writes eco.odb, which is
+# the database that is streamed and signed off.
 RCX_RULES_FILE := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl constraints/shift.sdc
-	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(abspath constraints/shift.sdc) \
-	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_MODE=shift ECO_OUTPUT=$@
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
+	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
+	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$@
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/eco_shift.spef flow/eco.tcl
-	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/eco_shift.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_OUTPUT=$@
-
-# Extraction of an ECO database with the platform's rules, as the finish
+# Extraction of the ECO database with the platform's rules, as the finish
 # stage does for final.odb
-$(FLOW_BUILD)/eco_shift.spef $(FLOW_BUILD)/eco.spef: %.spef: %.odb
+$(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.odb
 	rm -f $@.partial
 	echo 'read_db $<; define_process_corner -ext_model_index 0 X;' \
 	  'extract_parasitics -ext_model_file $(RCX_RULES_FILE); write_spef $@.partial' \

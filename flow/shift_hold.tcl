@@ -12,13 +12,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/shift.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-# with scan_en at 1 every flop behind a regional gate lost its clock here,
-# and run r04 kept 49 hold misses into gated core flops from the APB
-# domain. scan_en is left free instead: every gate then passes scan_clk, and
-# the functional D paths are timed beside the scan paths, which only adds
-# hold margin.
-unset_case_analysis [get_ports scan_en]
+# scan_en stays at 1 here, and OpenSTA passes no clock edge through an ICG
+# whose SE is held at 1, so flops behind a regional gate are not timed in
+# this session. A shift repair with scan_en left free on run r04's routed
+# layout put about 230 ps of buffers on the APB to core crossings into
+# gated control flops, and their functional 941 ps bound then missed by up
+# to 126 ps.
 if {[info exists ::env(SHIFT_SPEF)]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SHIFT_SPEF)

@@ -69,15 +69,15 @@ Causes of the two open rows
 - Shift hold: the flow's shift session held scan_en at 1, and OpenSTA
   passes no clock edge through a clock gate whose SE is held at 1, so the
   49 APB-to-core endpoints into gated flops of ``u_control`` were never
-  seen. Commit f05a4cd leaves scan_en free there and adds a shift ECO
-  round. On r04's routed database that round's timing saw the same
-  -226 ps, which confirms the cause.
+  seen. Repairing them with data-path buffers breaks their functional
+  bound (``r04_shift_hold.rst``, attempt 3), so the fix must balance the
+  trees instead.
 - Slew: the ECO round repaired slew before its retry routed every net
-  again, so the new wires were not repaired. Commit f05a4cd also makes the
-  round's repair keep the flow's slew margin: on r04's routed database it
-  found one miss without it where sign-off found 33.
+  again, and without the flow's slew margin. Commit f05a4cd keeps the
+  margin; on r04's routed database a repair with it left 2 pins at
+  0.3201 ns, at the core clock mux select.
 
-Not run: ``make signoff`` with commit f05a4cd, so neither fix has a
-sign-off figure yet. The DRT-1231 stop has no found cause: a standalone
-``pin_access`` on the routed database passes, and each ECO round meets it
-on the same pin and then routes the whole design again, about 50 minutes.
+Not run: ``make signoff`` with commit f05a4cd or later. The DRT-1231 stop
+has no found cause: a standalone ``pin_access`` on the routed database
+passes, and each ECO round meets it on the same pin and then routes the
+whole design again, about 50 minutes.

@@ -84,9 +84,20 @@ Attempts
    that would broke the sign-off command's timing of the gated flops.
 #. Shift hold repair after the tree, scan_en held at 1 (commit 2fd535d):
    scan_out and the ungated endpoints met; 49 gated endpoints left.
-#. scan_en left free in the shift session and a shift ECO round on the
-   routed database ahead of the functional one (commit f05a4cd). On run
-   r04's routed database that round's timing saw exactly the sign-off
-   figure (-225.99 ps) and repaired 112 endpoints below its 15 ps margin
-   with 227 buffers. No ``make signoff`` has carried it yet, so the row stays
-   in ``signoff/pending`` with r04's figure.
+#. scan_en left free and a shift ECO round on run r04's routed database
+   (tried on that database, then taken out of the flow). The round's
+   timing saw exactly the sign-off figure (-225.99 ps) and put 227 buffers
+   on 112 endpoints. The sign-off command then found shift hold met at
+   every corner (worst hold of all modes +13.4 ps), but functional setup at
+   SS missed by 126 ps on 32 endpoints, ``u_control/hold_index[0]`` to
+   ``core_read_data[15]``: the APB to core crossings carry a 941 ps bound in
+   ``func``, and the shift hold buffers pushed them over it.
+
+The three attempts show the cause: in shift, scan_clk reaches the APB flops
+about 330 ps before the control region's gated flops, and buffers on the
+crossings cannot serve both modes. The next attempt is at the cause: delay
+at the roots of the apb_clk and ts_clk trees so that their insertion
+matches the core tree's in shift. The functional crossing bounds ignore
+clock latency, and the APB and timestamp ports have budgets of 4.5 ns and
+2 ns, so the added insertion costs neither. The row stays in
+``signoff/pending`` with r04's figure.

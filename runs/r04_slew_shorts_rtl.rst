@@ -72,8 +72,8 @@ rtl check                              1,061 registers differ  all 10,791 match
 The 33 new slew misses are in ``u_direction_b/u_restore`` and elsewhere,
 up to 2.6% over 0.32 ns. The ECO round repaired slew and then, after the
 router stopped on DRT-1231, routed every net again, so the repair did not
-see the new wires. Commit f05a4cd adds a shift round ahead of the
-functional one and keeps the flow's 10% slew margin in both; run on r04's
-routed database, the repair without the margin found one miss where
-sign-off found 33. The row stays in ``signoff/pending`` until a run
-carries the fix.
+see the new wires, and its repair ran without the flow's slew margin. A
+repair round with the margin on r04's routed database (the shift trial of
+``r04_shift_hold.rst``) left 2 pins over, both at the core clock mux select
+at 0.3201 ns, against 33. The ECO round keeps the margin from commit
+f05a4cd on. The row stays in ``signoff/pending`` until a run carries it.

@@ -23,14 +23,17 @@ was resumed in the same checkout with the ECO script of commit c280323,
 which routed the design again; the stages before it are those of
 2fd535d. The sign-off command gave SIGNOFF FAIL. Two rows stand in
 `signoff/pending` with their figures: hold in the shift mode (49 endpoints,
--226 ps at SS) and slew (33 pins, worst 0.3282 ns against 0.32). Both have
-a committed fix that no `make signoff` run has carried yet (see
-`runs/r04_make_signoff.rst`). The RTL is frozen at commit 95d1f09; a later
+-226 ps at SS) and slew (33 pins, worst 0.3282 ns against 0.32). Shift
+hold has three recorded attempts; the last met it but broke the functional
+bound of the APB to core crossings, so the next fix balances the apb_clk and
+ts_clk trees against the core tree. The slew fix (the ECO keeps the flow's
+slew margin) left 2 pins at 0.3201 ns in a trial and has not run in
+`make signoff` (see `runs/r04_make_signoff.rst`). The RTL is frozen at commit 95d1f09; a later
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit.
 
-Release: none yet. Release 1.0 waits for a `make signoff` run that carries
-the shift hold and slew fixes.
+Release: none yet. Release 1.0 waits for a `make signoff` run that closes
+shift hold and slew.
 
 ## Targets and results
 
