@@ -10,7 +10,7 @@ foreach corner {slow fast} {
 # MODE CONSTRAINTS
 # Read on the routed layout, as sign-off reads them, and written out
 # resolved: the port delays then name their reference register and every
-# Tcl variable and sourced helper is gone.
+# Tcl variable and sourced file is gone.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
