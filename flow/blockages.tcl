@@ -106,30 +106,6 @@ foreach cell [get_cells $mux/*] {
   set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
 }
 
-# SCAN MODE SELECT
-# scan_mode is static in each mode, so the port buffering skips it (an
-# input under case analysis), and its wire from the west edge to the core
-# clock mux broke the slew limit at the mux select (run r03). A buffer at
-# the port drives the net, and a second one beside the mux drives its two
-# select pins. The clock path through the mux is unchanged.
-set select_pins {}
-foreach iterm [[$block findNet scan_mode] getITerms] {
-  if {[string match "$mux/*" [[$iterm getInst] getName]]} {
-    lappend select_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-if {[llength $select_pins] != 2} {
-  utl::error FLW 945 "scan_mode reaches [llength $select_pins] pins of $mux, not 2"
-}
-set mux_box [[$block findInst [get_full_name [lindex [get_cells $mux/*] 0]]] getBBox]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $select_pins -buffer_name scan_mode_mux_buffer \
-  -net_name scan_mode_mux -location [list [expr {[$mux_box xMin] / double($dbu) - 1.0}] \
-  [expr {[$mux_box yMin] / double($dbu)}]]
-set port_box [lindex [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBoxes] 0]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode -buffer_name scan_mode_port_buffer \
-  -net_name scan_mode_port -location [list 5.0 [expr {[$port_box yMin] / double($dbu)}]]
-utl::info FLW 946 "scan_mode buffered at the port and at $mux"
-
 # REGIONAL CLOCK GATES
 # Each regional gate stands at its tap through global placement, so that
 # placement times its enable path over the distance the trunk gives it.

@@ -9,14 +9,18 @@ set db [ord::get_db]
 # trees run mostly on M5 at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# SCAN ENABLE
-# Case analysis holds scan_en in both modes, so placement repair saw no load
-# on it and left its 10,000 scan flop and clock gate pins on the port. Its
-# fanout tree is built here with the case lifted for the repair alone.
+# SCAN ENABLE AND SCAN MODE
+# Case analysis holds scan_en and scan_mode in both modes, so placement
+# repair skipped both nets. scan_en would keep its 10,000 scan flop and
+# clock gate pins on the port, and the scan_mode wire from the west edge to
+# the core clock mux broke the slew limit at the mux select (runs r03 and
+# r04). Buffers inserted on these nets before global placement are removed
+# there with the rest, so their trees are built here, with the case lifted
+# for the repair alone.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # TRUNK CELLS
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]

@@ -85,44 +85,50 @@ if {[info exists ::env(ECO_REROUTE)]} {
     dict set nets $name [$block findNet $name]
   }
 }
+set cleared_cells {}
+if {[file exists $::env(ECO_CLEAR_FILE)]} {
+  set channel [open $::env(ECO_CLEAR_FILE)]
+  set cleared_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach name $cleared_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1201 "[dict size $changed] cells changed, [dict size $nets] nets rerouted"
+utl::info FLW 1201 "[dict size $changed] cells changed, [llength $cleared_cells] cells cleared, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTING
-# The router can still stop on a pin without an access point (DRT-1231) of
-# a cell that no change touches (the SE pin of an input flop in run r04).
-# The nets of that cell then lose their wires as well, and routing starts
-# again, at most ten times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
-  }
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "$message: no instance $inst_name"
-  }
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# The router can stop on a pin without an access point (DRT-1231) of a cell
+# that no change touches (the SE pin of an input flop in run r04). It has
+# taken every wire off the database by then, so a second call in this
+# session routes the whole design again. The cell is written to the clear
+# file instead, and make runs the round again, this time with the cell's
+# nets cleared before routing.
+utl::teeStringBegin
+set failed [catch {detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[$block findInst $name] ne "NULL" && $name ni $cleared_cells} {
+      set channel [open $::env(ECO_CLEAR_FILE) a]
+      puts $channel $name
+      close $channel
+      utl::warn FLW 1202 "DRT-1231 on $pin: $name joins the clear file"
     }
   }
-  global_route -end_incremental
-  utl::info FLW 1202 "routing again after DRT-1231 on $pin, with the nets of $inst_name cleared"
+  error $message
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -55,14 +55,17 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # Shift-mode hold is repaired after the tree in a session of its own, on
-# the database that routing then reads.
-SHIFT_HOLD_MARGIN := 20
+# the database that routing then reads. The gated margin applies with
+# scan_en free, after the clock balance (flow/shift_hold.tcl).
+SHIFT_HOLD_MARGIN       := 20
+SHIFT_GATED_HOLD_MARGIN := 10
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/shift.sdc
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	$(call FLOW_RUN,flow/shift_hold.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
-	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
+	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	  SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
@@ -91,9 +94,19 @@ RCX_RULES_FILE := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
 
+# A round that stops on DRT-1231 names the cell in the clear file, and is
+# run again with that cell's nets cleared; it fails when no cell was added.
+ECO_CLEAR_FILE := $(FLOW_BUILD)/eco_clear.txt
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
-	$(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$@
+	rm -f $(ECO_CLEAR_FILE) $@
+	touch $(ECO_CLEAR_FILE)
+	for attempt in 1 2 3 4 5; do \
+	  cleared=$$(wc -l < $(ECO_CLEAR_FILE)); \
+	  $(call FLOW_RUN,flow/eco.tcl) ECO_ODB=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_BUILD)/final.sdc \
+	    ECO_SPEF=$(FLOW_BUILD)/final.spef ECO_OUTPUT=$@ ECO_CLEAR_FILE=$(ECO_CLEAR_FILE) && exit 0; \
+	  test $$(wc -l < $(ECO_CLEAR_FILE)) -gt $$cleared || exit 1; \
+	done; exit 1
 
 # Extraction of the ECO database with the platform's rules, as the finish
 # stage does for final.odb
