@@ -55,9 +55,12 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # Shift-mode hold is repaired after the tree in a session of its own, on
-# the database that routing then reads. The gated margin applies with
-# scan_en free, after the clock balance (flow/shift_hold.tcl).
-SHIFT_HOLD_MARGIN       := 20
+# the database that routing then reads. The first margin is the functional
+# repair's, because the port paths and chain hops are timed alike in both
+# modes: with 20 ps a run put 3,810 buffers there and global routing then
+# overflowed at the flit B pins. The gated margin applies with scan_en
+# free, after the clock balance (flow/shift_hold.tcl).
+SHIFT_HOLD_MARGIN       := 15
 SHIFT_GATED_HOLD_MARGIN := 10
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/shift.sdc
