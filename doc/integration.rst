@@ -54,6 +54,13 @@ sink with the block's insertion delay, which is at most 350 ps and is given
 for each corner by the timing model and the clock tree report. ``ts_gray``
 has 2.0 ns of a 4 ns ts_clk cycle, and APB and scan 4.5 ns each way of 10 ns.
 
+The apb_clk and ts_clk trees each start with a chain of buffers that
+matches them in shift, where scan_clk drives every tree, to the core
+registers that they feed. Their insertion is therefore close to core_clk's
+rather than that of a short tree. Both clocks are asynchronous to core_clk
+and their port budgets count from their own mean arrival, so the chip needs
+no balancing against them, but their sinks must be treated like core_clk's.
+
 Resets
 ------
 
