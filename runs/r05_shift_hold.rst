@@ -1,0 +1,98 @@
+r05 class 2: shift hold, fourth attempt (clock balance)
+=======================================================
+
+Run r04 left shift hold open at SS::
+
+    FAIL  slack  hold/shift/SS: -0.22599 ns, u_control/hold_clear to u_control/clear_counters; 49 of 21259 endpoints miss
+
+Three attempts are recorded in ``r04_shift_hold.rst``. This record covers
+the fourth, which works at the cause.
+
+Diagnosis
+---------
+
+A single-corner timing run of the shift constraints on a placed and
+clock-built trial database, with scan_en left free so that the gated flops
+are clocked, showed where the 330 ps come from (SS, placement parasitics)::
+
+    scan_clk (in)                            6.2 ps
+    input1795/Y (BUFx2)                     52.8
+    u_apb_clock_mux/u_select/Y             109.4     APB registers at about 160 ps
+    ...
+    u_core_clock_mux/place26012/Y (BUFx2)  150.2
+    u_core_clock_mux/u_select/Y            241.5
+    clock_trunk_north, centre, branch      348.7
+    u_gate_control/u_icg/GCLK              387.2
+    u_control/clear_counters/CLK           501.5
+
+scan_clk enters on the west edge beside the apb_clk and ts_clk muxes, and
+travels about 150 ps to the core clock mux at the north centre before the
+trunk even starts. The APB and timestamp trees are short (68 and 48
+registers), so in shift their registers are clocked about 290 ps (SS) and
+190 ps (FF) ahead of the core registers that they feed. In ``func`` the
+same crossings are asynchronous and bounded to 941 ps without clock
+latency, which is why data path buffers (attempt 3) broke them.
+
+Two further faults of the flow were found on the way:
+
+- Case analysis holds scan_en at 1 in the shift session, and OpenSTA then
+  clocks no flop behind an ICG, so the flow never saw the 49 endpoints.
+  Left free, scan_en makes the session time what the sign-off command
+  times, and a single pass with it exposed 2,252 endpoints under a 15 ps
+  margin, most of them gated chain hops that the functional repair holds
+  already.
+- Multi-corner sessions mix the corners' clock latencies: the fast corner
+  of a two-corner session read 305.7 ps where a session with the fast
+  corner alone read 314.8 ps. The figures above and the checks below come
+  from sessions with one corner each.
+
+Fix (commits 007ebd6, c48653a)
+------------------------------
+
+``flow/shift_hold.tcl`` now balances the trees before it repairs hold:
+
+- It measures, at each corner, the mean scan_clk arrival at the registers
+  below the apb_clk and ts_clk muxes and at the core registers that they
+  feed, inserts a trial chain of two BUFx4 cells at the mux output, and
+  measures again. From the two it takes one cell's delay at each corner
+  (29.8 ps at SS, 15.4 ps at FF), and sets the chain length that gives the
+  smaller worst residual of the two corners.
+- Hold is then repaired in two passes: scan_en held at 1 with the
+  functional repair's 15 ps margin, then scan_en free with 10 ps, which
+  reaches the gated endpoints without buffering every gated chain hop
+  again.
+
+Results
+-------
+
+After the tree, placement parasitics (the stage's log in run r05):
+
+=============================  ==================  ==================
+Clock balance                  apb_clk             ts_clk
+=============================  ==================  ==================
+chain length                   10                  11
+offset before, SS / FF         293.0 / 192.6 ps    315.7 / 216.0 ps
+offset after, SS / FF          -23.1 / +29.4 ps    -32.6 / +36.1 ps
+=============================  ==================  ==================
+
+=====================================  ===========  ===========
+Shift hold after the tree              pass 1       pass 2
+=====================================  ===========  ===========
+worst slack before the pass            -129.0 ps    -22.9 ps
+endpoints under the margin             1,188        448
+buffers inserted                       3,054        446
+worst slack after                                   +9.3 ps
+=====================================  ===========  ===========
+
+A first clean run of 007ebd6, with a 20 ps first margin, put 3,810 buffers
+in the first pass, and global routing overflowed (62 in total, at the
+flit B pins in the north-east corner), so the first margin became the
+functional one. The clean run of c48653a then stopped before detailed
+routing at -44.2 ps setup on one APB to core path, after the global-route
+stage's own hold repair and legalization had moved a cell 28 um; commit
+5fef9c9 repairs setup once more in that case (+26.3 ps on the same
+database).
+
+On a trial database of 007ebd6 after the tree, with one corner per
+session and scan_en free, shift hold was +6.7 ps at SS and +5.1 ps at FF
+and the APB to core functional bound kept 292 ps of slack.
