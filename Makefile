@@ -85,12 +85,18 @@ signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl flow/setup.tcl
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command and the checks of our own on
 # the signed-off database; every part runs, and any failure fails the target.
+# The sign-off command runs beside the own checks, which read only the flow's
+# databases, and records its figures in runs/signoff.csv for the commit of
+# the run's results.
 OWN_FINAL := OWN_ODB=$(abspath $(BUILD)/flow/eco.odb)
+SIGNOFF_LOG := $(BUILD)/signoff/toyon_tld.log
 
 .PHONY: signoff
 signoff: gds
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/toyon_tld || status=1; \
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/toyon_tld > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory vt-check $(OWN_FINAL) || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(OWN_FINAL) || status=1; \
@@ -102,6 +108,8 @@ signoff: gds
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
 	$(MAKE) --no-print-directory bumps-check bumps-check-fault || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-faults || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 # RISK PATHS
