@@ -399,9 +399,9 @@ the same APB and timestamp crossings carry the 941 ps bound in ``func``.
 The shift hold stage therefore puts a chain of BUFx4 cells at each of the
 two mux outputs. Its length is chosen from the measured offsets at both
 corners, because the chain's delay scales from FF to SS by about 1.9 and
-the trunk's by about 1.6. On the placed design of commit 007ebd6 this gave
-10 cells for apb_clk and 11 for ts_clk, and left residual offsets of -28 ps
-(SS) and +26 ps (FF). In ``func`` the crossings are bounded without clock
+the trunk's by about 1.6. In run r05 this gave 10 cells for apb_clk and 11
+for ts_clk, and left residual offsets of -23 and -33 ps at SS and +29 and
++36 ps at FF (``runs/r05_shift_hold.rst``). In ``func`` the crossings are bounded without clock
 latency and the APB and timestamp port delays count from the mean arrival
 at their registers, so the chains cost nothing there.
 

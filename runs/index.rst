@@ -12,6 +12,7 @@ r01    2026-12-22  placement       +110      0         not run   0         --   
 r02    2026-12-22  GDS, sign-off   +39       0         +14       0         0      60,094      8,400 (10,647 with macros)
 r03    2026-12-22  GDS, sign-off   +24       0         +6        0         0      60,114      8,403 (10,650 with macros)
 r04    2026-12-23  GDS, sign-off   +6        0         +6        0         0      61,807      8,571 (10,818 with macros)
+r05    2026-12-23  detailed route  +26 (GR)  0         +15 (GR)  0         --     63,432      8,641 at global route
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -28,3 +29,8 @@ Records:
   records: `IR drop <r04_ir_drop.rst>`_, `shift hold <r04_shift_hold.rst>`_,
   `slew, rail shorts and rtl <r04_slew_shorts_rtl.rst>`_ and
   `tests <r04_tests.rst>`_.
+- `r05 <r05_make_signoff.rst>`_: ``make signoff`` from a clean checkout
+  with the shift clock balance; stopped in detailed routing at the end of
+  the session, with slow convergence at the flit pins. Two clean runs
+  before it stopped at global route. The `fourth shift hold attempt
+  <r05_shift_hold.rst>`_ has its own record.

@@ -11,9 +11,11 @@ the fourth, which works at the cause.
 Diagnosis
 ---------
 
-A single-corner timing run of the shift constraints on a placed and
-clock-built trial database, with scan_en left free so that the gated flops
-are clocked, showed where the 330 ps come from (SS, placement parasitics)::
+A single-corner timing run of the shift constraints, with scan_en left
+free so that the gated flops are clocked, showed where the 330 ps come from.
+It ran on a trial build of the working tree (the placed design with the
+first chain of five cells, not kept and not in the run table), at SS with
+placement parasitics::
 
     scan_clk (in)                            6.2 ps
     input1795/Y (BUFx2)                     52.8
@@ -93,6 +95,20 @@ stage's own hold repair and legalization had moved a cell 28 um; commit
 5fef9c9 repairs setup once more in that case (+26.3 ps on the same
 database).
 
-On a trial database of 007ebd6 after the tree, with one corner per
-session and scan_en free, shift hold was +6.7 ps at SS and +5.1 ps at FF
-and the APB to core functional bound kept 292 ps of slack.
+At global route of run r05 (its ``5_1_grt.odb``, global routing run
+again in an OpenROAD session with one corner loaded and the mode's SDC,
+scan_en free in shift), before detailed routing:
+
+=====================================  ===========  ===========
+Global route, run r05                  SS           FF
+=====================================  ===========  ===========
+shift hold                             +1.4 ps      +13.5 ps
+func setup                             +21.0 ps     +292.2 ps
+func hold                              +34.6 ps     +13.7 ps
+=====================================  ===========  ===========
+
+The worst shift hold at SS is now the other direction, core read data
+into ``u_control/apb_prdata[27]``, because the APB registers sit 23 ps
+after the core registers at SS. Sign-off has not yet read the routed
+layout: run r05 was still in detailed routing when this record was
+written (``r05_make_signoff.rst``). The pending row keeps r04's figure.

@@ -1,0 +1,75 @@
+r05: make signoff from a clean checkout with the shift clock balance
+====================================================================
+
+``make signoff`` ran in a fresh clone of commit 5fef9c9 at 8 threads. It
+carried the clock balance and the two-pass shift hold repair
+(``r05_shift_hold.rst``), the scan_mode net repaired with the tree, the ECO
+round that is run again by make after DRT-1231, and a second setup repair
+at global route.
+
+The run did not finish in the session: it was still in detailed routing
+when its results had to be committed, and the session's end stops it. It
+has no sign-off verdict, and ``signoff/pending`` keeps r04's figures.
+
+Two earlier clean runs stopped at global route, and each stop led to a
+commit before the next clone:
+
+=========  ===================================================  =================================
+Commit     Stop                                                 Fix
+=========  ===================================================  =================================
+007ebd6    overflow 62 (GRT-0116) at the flit B pins,           first shift pass at the
+           north-east corner                                    functional 15 ps margin (c48653a)
+c48653a    setup -44.2 ps on one APB to core path after the     setup repaired once more at
+           stage's hold repair and legalization (a cell moved   global route (5fef9c9)
+           28 um); ``route_check.tcl`` stops below -30 ps
+=========  ===================================================  =================================
+
+Flow of run r05
+---------------
+
+=====================  ===========  ================================================
+Stage                  Time         Result
+=====================  ===========  ================================================
+synthesis              1.0 min      48,678 cells
+placement              8 min        as r04's flow, placement unchanged
+tree and shift hold    10 min       chains of 10 (apb_clk) and 11 (ts_clk) cells,
+                                    3,054 + 446 shift hold buffers, +9.3 ps
+global route           8 min        overflow 0, setup +26.3 ps, hold +15.0 ps,
+                                    63,432 cells and 8,641 um2 without taps
+detailed route         over 90 min  26,864 violations at the first iteration,
+                                    1,735 at the seventh, most at the north-east
+                                    corner
+=====================  ===========  ================================================
+
+Timing at global route, one corner per session, is in
+``r05_shift_hold.rst``: shift hold +1.4 ps (SS) and +13.5 ps (FF), func setup
++21.0 ps (SS), func hold +13.7 ps (FF).
+
+Detailed routing
+----------------
+
+r04's detailed routing cleared in 53 minutes. r05's converged slowly, and
+the router's report after its fifth iteration put 1,758 of 1,918
+violations in the 40 by 20 um at the north-east corner, where the flit B
+pins are, and 158 at the flit A pins in the north-west. Both corners hold
+the most hold buffers: 2,125 of the 12,166 after the tree stand in the
+north-east corner's 40 by 20 um and 2,761 in the north-west one. Most of
+these come from the functional repair after the tree (9,444 buffers on
+5,589 endpoints), which holds each flit input to 15 ps of hold margin, and
+the shift passes add to them.
+
+The flit input registers are clocked at about the mean core_clk arrival
+(190.3 ps against 186.2 ps at FF, 278.8 against 285.7 ps at SS, on the
+database after the tree), while each flit input arrives at that mean
+with no delay (the minimum input delay is 0). Hold at those 1,024
+registers then needs about 40 ps of buffers at FF, which is the crowding.
+Clocking the input registers earlier than the mean, from the trunk before
+the centre buffer, would meet that hold without buffers and spend only
+part of the 561 ps that the 380 ps input budget leaves. That is a change
+of the clock plan and needs its review; it has not been made.
+
+Not run
+-------
+
+Finish, the ECO round with its DRT-1231 rerun, the stream, the sign-off
+command, the checks of our own and the views. Those are the next run.

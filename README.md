@@ -17,20 +17,21 @@ flit unpack, light: record formatter), direction B in greens, tag tracker
 red, latency output orange, control purple, clock and repair buffers grey,
 macros dark grey.
 
-**Status: not signed off.** Run r04 is `make signoff` from a clean checkout
-of commit 2fd535d. Its ECO round stopped on a router error (DRT-1231) and
-was resumed in the same checkout with the ECO script of commit c280323,
-which routed the design again; the stages before it are those of
-2fd535d. The sign-off command gave SIGNOFF FAIL. Two rows stand in
-`signoff/pending` with their figures: hold in the shift mode (49 endpoints,
--226 ps at SS) and slew (33 pins, worst 0.3282 ns against 0.32). Shift
-hold has three recorded attempts; the last met it but broke the functional
-bound of the APB to core crossings, so the next fix balances the apb_clk and
-ts_clk trees against the core tree. The slew fix (the ECO keeps the flow's
-slew margin) left 2 pins at 0.3201 ns in a trial and has not run in
-`make signoff` (see `runs/r04_make_signoff.rst`). The RTL is frozen at commit 95d1f09; a later
-RTL change needs a reason from a report, a review or a failing test, written
-in its commit.
+**Status: not signed off.** The last sign-off verdict is run r04's,
+`make signoff` from a clean checkout of commit 2fd535d, whose ECO round
+stopped on a router error (DRT-1231) and was resumed in the same checkout
+with the ECO script of commit c280323. The sign-off command gave SIGNOFF
+FAIL. Two rows stand in `signoff/pending` with r04's figures: hold in the
+shift mode (49 endpoints, -226 ps at SS) and slew (33 pins, worst 0.3282
+ns against 0.32). The fourth shift hold attempt balances the apb_clk and
+ts_clk trees against the core tree in shift with a buffer chain at each
+root; at global route of run r05 it gave +1.4 ps at SS and +13.5 ps at FF
+(`runs/r05_shift_hold.rst`). Run r05, `make signoff` from a clean checkout
+of commit 5fef9c9, was stopped in detailed routing by the end of its
+session, with most routing violations at the flit pins, where the hold
+buffers of the flit inputs crowd (`runs/r05_make_signoff.rst`). The RTL is
+frozen at commit 95d1f09; a later RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 
 Release: none yet. Release 1.0 waits for a `make signoff` run that closes
 shift hold and slew.
@@ -47,7 +48,7 @@ shift hold and slew.
 | Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r04 |
 | Setup slack at SS, routed, extracted, func | at least 0 | +6.4 ps | r04 |
 | Hold slack at FF, func | at least 0 | +6.0 ps | r04 |
-| Hold slack in shift, SS | at least 0 | -226 ps, open | r04 |
+| Hold slack in shift, SS | at least 0 | -226 ps, open (+1.4 ps at global route of r05) | r04 |
 | core_clk insertion delay at SS | at most 350 ps | 322.1 ps | r04, trunk report on eco.odb |
 | core_clk skew at the registers, SS / FF | at most 80 ps | 62.1 / 33.7 ps | r04, trunk report on eco.odb |
 | Trunk arrival window at the five gates, SS / FF | at most 30 ps | 14.6 / 12.3 ps | r04, trunk report on eco.odb |
@@ -121,10 +122,13 @@ passed and failed. `.ci/run` installs the Debian and Python packages that it
 uses and runs with an empty HOME.
 
 `make signoff` builds everything to GDS from a clean checkout, runs the
-whole sign-off, every check of our own with its planted faults, and the
-hand-off views with their check. At 8 threads it takes four to five hours,
-because each ECO round meets the router stop described in run r04 and
-routes the whole design again.
+whole sign-off, which records its figures in `runs/signoff.csv`, and beside
+it every check of our own with its planted faults and the hand-off views
+with their check. Run r04 took four to five hours at 8 threads; an ECO
+round that stops on DRT-1231 is now run again by make with the named
+cell's nets cleared, instead of routing the whole design again in the same
+session. Run r05 had spent three hours when it was stopped in detailed
+routing.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
