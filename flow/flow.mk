@@ -54,21 +54,31 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
-# Shift-mode hold is repaired after the tree in a session of its own, on
-# the database that routing then reads. The first margin is the functional
-# repair's, because the port paths and chain hops are timed alike in both
-# modes: with 20 ps a run put 3,810 buffers there and global routing then
-# overflowed at the flit B pins. The gated margin applies with scan_en
-# free, after the clock balance (flow/shift_hold.tcl).
+# Shift-mode hold is repaired after the tree, after the shift clock
+# balance, each in a session of its own on the database that routing then
+# reads. The first margin is the functional repair's, because the port
+# paths and chain hops are timed alike in both modes: with 20 ps a run put
+# 3,810 buffers there and global routing then overflowed at the flit B
+# pins. The gated margin applies with scan_en free (flow/shift_hold.tcl).
 SHIFT_HOLD_MARGIN       := 15
 SHIFT_GATED_HOLD_MARGIN := 10
+SHIFT_SDC               := $(FLOW_BUILD)/shift_flow.sdc
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/shift.sdc
+# The shift constraints without the case analysis of scan_en, for the
+# flow's shift sessions (flow/clock_balance.tcl)
+$(SHIFT_SDC): constraints/shift.sdc
+	mkdir -p $(dir $@)
+	sed '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 1
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/clock_balance.tcl flow/shift_hold.tcl $(SHIFT_SDC)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(call FLOW_RUN,flow/clock_balance.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
+	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC)
 	$(call FLOW_RUN,flow/shift_hold.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
-	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
-	  SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN)
+	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC) \
+	  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 

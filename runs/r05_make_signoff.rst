@@ -58,15 +58,32 @@ these come from the functional repair after the tree (9,444 buffers on
 5,589 endpoints), which holds each flit input to 15 ps of hold margin, and
 the shift passes add to them.
 
-The flit input registers are clocked at about the mean core_clk arrival
-(190.3 ps against 186.2 ps at FF, 278.8 against 285.7 ps at SS, on the
-database after the tree), while each flit input arrives at that mean
-with no delay (the minimum input delay is 0). Hold at those 1,024
-registers then needs about 40 ps of buffers at FF, which is the crowding.
-Clocking the input registers earlier than the mean, from the trunk before
-the centre buffer, would meet that hold without buffers and spend only
-part of the 561 ps that the 380 ps input budget leaves. That is a change
-of the clock plan and needs its review; it has not been made.
+Single-corner timing of r05's global-route database (``5_1_grt.odb``,
+global routing run again in a session of its own) shows that the flit
+inputs carry far more hold buffering than they need. The 512 paths from
+the ``flit_b_data`` pins have a mean hold slack of +74.5 ps at FF in
+``func`` (+71.7 ps in ``shift``), and ``flit_b_data[100]`` reaches its
+register through seven hold buffers with +103.3 ps to spare::
+
+    flit_b_data[100] (in)                       170.6 ps
+    hold37222, hold35239, hold37223, hold28111,
+    hold37224, hold35240, input1280, hold28112  301.5
+    beat_data[100]/D, required                  198.2    slack 103.3
+
+The buffer names interleave three repair sessions (two from the functional
+repair after the tree, two from the first shift pass, three from a later
+one), each of which read a miss on this path. A two-corner session of the
+same database reads +104.8 ps, so the corner mixing is not the cause.
+Before the functional repair of the tree the same path read -20.4 ps at
+FF with placement parasitics (all 512 paths under the 15 ps margin, mean
+-12.7 ps), so its first two buffers were due. The shift sessions added the
+rest, partly because they timed the ports from an earlier reference than
+sign-off does (fixed since, see ``r05_shift_hold.rst``). A trial of that
+fix on r05's database removed only 278 of 12,166 hold buffers, so most of
+the excess has another cause, not yet found; placement parasitics, which
+read the port wires shorter than global routing, are the next suspect.
+Removing the excess would clear most of the buffers at the flit pins,
+where the routing converged slowly.
 
 Not run
 -------

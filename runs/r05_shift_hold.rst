@@ -112,3 +112,35 @@ into ``u_control/apb_prdata[27]``, because the APB registers sit 23 ps
 after the core registers at SS. Sign-off has not yet read the routed
 layout: run r05 was still in detailed routing when this record was
 written (``r05_make_signoff.rst``). The pending row keeps r04's figure.
+
+Follow-up: the shift sessions' port reference
+---------------------------------------------
+
+The shift SDC holds scan_en at 1 before it takes the port delays from the
+mean scan_clk arrival. In the flow's OpenROAD session that mean left out
+every flop behind a regional gate, which OpenSTA then does not clock, so
+the ports were timed from an earlier register than in sign-off's timing,
+which clocks them. The flow's shift sessions now read the mode's SDC
+without that one line (``build/flow/shift_flow.sdc``, made by
+``flow/flow.mk``, which fails unless exactly that line is gone) and set
+the case themselves for the first pass. The balance runs in a session of
+its own (``flow/clock_balance.tcl``) before the hold repair's session.
+
+On run r05's database after the functional repair of the tree
+(``4_1_cts.odb``), placement parasitics:
+
+=====================================  ===================  ===================
+Shift sessions                         run r05 (5fef9c9)    trial of the change
+=====================================  ===================  ===================
+pass 1 endpoints, buffers              1,188, 3,054         89, 314
+pass 2 endpoints, buffers              448, 446             1,534, 2,905
+hold buffers in the database           12,166               11,888
+shift hold, one corner, SS / FF        not measured         +24.7 / +4.0 ps
+=====================================  ===================  ===================
+
+The trial's figures come from the mode's SDC read with scan_en free and
+one corner loaded, as the sign-off command reads it. Most of pass 2's
+endpoints are the 935 flit inputs, which the shift mode times with more
+clock pessimism than ``func`` (no reconvergence credit between the port's
+reference register and its capture register, over a clock path about 150
+ps longer).
