@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # scan_clk enters at the west edge, beside the APB and timestamp clock
 # muxes, and reaches the core clock mux at the north centre about 150 ps
 # later at SS. Behind the trunk and a regional gate, the core registers are
-# then clocked about 340 ps after the APB and timestamp registers that feed
+# then clocked about 290 ps after the APB and timestamp registers that feed
 # them. Hold buffers on those paths cannot serve both modes, because the
 # APB and timestamp crossings into core_clk carry a 941 ps functional bound
 # (run r04). A chain of buffers at the root of each short tree delays its
