@@ -391,19 +391,20 @@ because the ICG test enable is ``scan_en``. The macro port gates open too, so
 the macros are written during shift, and a functional reset must follow.
 
 scan_clk enters on the west edge, next to the apb_clk and ts_clk muxes,
-and reaches the core clock mux at the north centre about 150 ps later at
-SS. Behind the trunk and a regional gate, the core registers are therefore
-clocked about 290 ps (SS) and 190 ps (FF) after the APB and timestamp
-registers that feed them, which no data path buffering can absorb, since
-the same APB and timestamp crossings carry the 941 ps bound in ``func``.
-The shift hold stage therefore puts a chain of BUFx4 cells at each of the
-two mux outputs. Its length is chosen from the measured offsets at both
-corners, because the chain's delay scales from FF to SS by about 1.9 and
-the trunk's by about 1.6. In run r05 this gave 10 cells for apb_clk and 11
-for ts_clk, and left residual offsets of -23 and -33 ps at SS and +29 and
-+36 ps at FF (``runs/r05_shift_hold.rst``). In ``func`` the crossings are bounded without clock
-latency and the APB and timestamp port delays count from the mean arrival
-at their registers, so the chains cost nothing there.
+and three BUFx12f cells carry it from there to the core clock mux at the
+north centre. Behind that route, the trunk and a regional gate, the core
+registers are clocked about 240 ps (SS) and 180 ps (FF) after the APB and
+timestamp registers that feed them, which no data path buffering can
+absorb, since the same APB and timestamp crossings carry the 941 ps bound
+in ``func``. The shift stage therefore puts a chain of BUFx4 cells at each
+of the two mux outputs. Its length is chosen from the offsets measured at
+both corners, because the chain's delay scales from FF to SS by about 1.9
+and the trunk's by less. In run r05, before the scan clock route, this
+gave 10 cells for apb_clk and 11 for ts_clk, and left residual offsets of
+-23 and -33 ps at SS and +29 and +36 ps at FF (``runs/r05_shift_hold.rst``).
+In ``func`` the crossings are bounded without clock latency and the APB
+and timestamp port delays count from the mean arrival at their registers,
+so the chains cost nothing there.
 
 Floorplan
 ---------

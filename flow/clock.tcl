@@ -91,6 +91,47 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# SCAN CLOCK ROUTE
+# scan_clk enters on the west edge, and placement buffered its way to the
+# core clock mux at the north centre as data: two BUFx2 cells and a slow
+# edge at the mux, 111 ps at FF (run r05). In shift that stretch is common
+# to every core register, but the port delays' reference register gets no
+# reconvergence credit over it, so its derated spread counted against hold
+# at every port and put about three more buffers on each flit input. Three
+# branch cells now carry it, evenly spaced from the APB clock mux, which
+# shares the port's net, to the core clock mux.
+set mux_cell [$block findInst [get_full_name [get_cells $mux/u_select]]]
+set apb_cell [$block findInst [get_full_name [get_cells u_apb_clock_mux/u_select]]]
+set scan_input [$mux_cell findITerm B1]
+set scan_source [[$apb_cell findITerm B1] getNet]
+set old_net [$scan_input getNet]
+$scan_input disconnect
+lassign [$apb_cell getLocation] start_x start_y
+lassign [$mux_cell getLocation] end_x end_y
+set scan_net $scan_source
+for {set step 1} {$step <= 3} {incr step} {
+  set x [expr {($start_x + ($end_x - $start_x) * $step / 3.0) / $dbu - ($step == 3 ? 1.5 : 0)}]
+  set y [expr {($start_y + ($end_y - $start_y) * $step / 3.0) / $dbu}]
+  set inst [odb::dbInst_create $block $branch_master scan_clock_route_${step}_buffer]
+  $inst setLocation [expr {round(round($x / 0.054) * 0.054 * $dbu)}] [expr {round(round($y / 0.27) * 0.27 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $scan_net
+  set scan_net [odb::dbNet_create $block scan_clock_route_$step]
+  [$inst findITerm Y] connect $scan_net
+  $inst setDoNotTouch 1
+}
+$scan_input connect $scan_net
+
+# Buffers that fed only the core clock mux's scan input go
+while {$old_net ne "NULL" && $old_net ne $scan_source && [llength [$old_net getITerms]] == 1} {
+  set driver [[lindex [$old_net getITerms] 0] getInst]
+  set next [[$driver findITerm A] getNet]
+  utl::info FLW 1008 "[$driver getName] removed from the scan clock route"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $next
+}
+
 # TRUNK
 # Two buffers at the reserved taps carry the clock from the mux south to
 # the block centre. Six branch buffers stand at the middle of their branch,

@@ -129,14 +129,18 @@ its own (``flow/clock_balance.tcl``) before the hold repair's session.
 On run r05's database after the functional repair of the tree
 (``4_1_cts.odb``), placement parasitics:
 
-=====================================  ===================  ===================
-Shift sessions                         run r05 (5fef9c9)    trial of the change
-=====================================  ===================  ===================
-pass 1 endpoints, buffers              1,188, 3,054         89, 314
-pass 2 endpoints, buffers              448, 446             1,534, 2,905
-hold buffers in the database           12,166               11,888
-shift hold, one corner, SS / FF        not measured         +24.7 / +4.0 ps
-=====================================  ===================  ===================
+=====================================  ===================  ===================  ===================
+Shift sessions                         run r05 (5fef9c9)    trial 1              trial 2
+=====================================  ===================  ===================  ===================
+pass 1 endpoints, buffers              1,188, 3,054         89, 314              89, 350
+pass 2 endpoints, buffers              448, 446             1,534, 2,905         1,212, 1,438
+hold buffers in the database           12,166               11,888               10,401
+of them at the north-east corner       2,125                                     1,583
+shift hold, one corner, SS / FF        not measured         +24.7 / +4.0 ps      +10.7 / +4.6 ps
+=====================================  ===================  ===================  ===================
+
+Trial 1 is the change above on r05's database after the tree. Trial 2 adds
+the scan clock route below and starts from r05's placed database.
 
 The trial's figures come from the mode's SDC read with scan_en free and
 one corner loaded, as the sign-off command reads it. Most of pass 2's
@@ -144,3 +148,20 @@ endpoints are the 935 flit inputs, which the shift mode times with more
 clock pessimism than ``func`` (no reconvergence credit between the port's
 reference register and its capture register, over a clock path about 150
 ps longer).
+
+Follow-up: the scan clock route
+-------------------------------
+
+Placement buffered scan_clk's 100 um from the west edge to the core clock
+mux as data, with two BUFx2 cells and a 114 ps edge at the mux (111 ps to
+the mux output at FF, against 19 ps for core_clk). In shift that stretch is
+common to the port delays' reference register and to every capture
+register, but OpenSTA gives the reference no reconvergence credit, so the
+derated spread of the stretch (21.5 ps at FF on ``flit_b_data[100]``)
+counted against hold at every port. ``flow/clock.tcl`` now carries
+scan_clk from the APB clock mux to the core clock mux through three
+BUFx12f cells, marked dont-touch, and removes the old buffers. In trial 2
+the chains became 9 and 10 cells long (offsets before them 244.3 / 178.6 ps
+for apb_clk and 271.5 / 206.7 ps for ts_clk, SS / FF), and the shift
+passes inserted 1,788 buffers, against 3,500 in run r05. Neither trial went
+past the tree; the next ``make signoff`` run carries both changes.
