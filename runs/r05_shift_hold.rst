@@ -163,5 +163,15 @@ scan_clk from the APB clock mux to the core clock mux through three
 BUFx12f cells, marked dont-touch, and removes the old buffers. In trial 2
 the chains became 9 and 10 cells long (offsets before them 244.3 / 178.6 ps
 for apb_clk and 271.5 / 206.7 ps for ts_clk, SS / FF), and the shift
-passes inserted 1,788 buffers, against 3,500 in run r05. Neither trial went
-past the tree; the next ``make signoff`` run carries both changes.
+passes inserted 1,788 buffers, against 3,500 in run r05.
+
+Trial 2 then went through global routing with the flow's route stage:
+overflow 0, routing demand 683,882 against r05's 733,674, setup +85.8 ps
+and hold +14.3 ps (two corners, as the stage reads them; r05: +26.3 and
++15.0 ps). Shift hold there, one corner loaded, was +11.5 ps at FF and
+-4.0 ps at SS on ``u_ts_sync/gray_capture[46]`` (tns -11.7 ps), a
+``ts_gray`` port path: the ts_clk registers sit 46 ps after the core
+registers at SS, and global routing read the port wires about 19 ps faster
+than the placement estimate that the shift repair met with 15 ps of
+margin. The next ``make signoff`` run carries both changes; the port hold
+at SS may need a shift repair after routing.
