@@ -171,7 +171,7 @@ and hold +14.3 ps (two corners, as the stage reads them; r05: +26.3 and
 +15.0 ps). Shift hold there, one corner loaded, was +11.5 ps at FF and
 -4.0 ps at SS on ``u_ts_sync/gray_capture[46]`` (tns -11.7 ps), a
 ``ts_gray`` port path: the ts_clk registers sit 46 ps after the core
-registers at SS, and global routing read the port wires about 19 ps faster
-than the placement estimate that the shift repair met with 15 ps of
-margin. The next ``make signoff`` run carries both changes; the port hold
+registers at SS, and the path reads about 19 ps less with global routing
+parasitics than with the placement estimate on which the shift repair met
+it with 15 ps of margin. The next ``make signoff`` run carries both changes; the port hold
 at SS may need a shift repair after routing.
