@@ -30,7 +30,7 @@ Records:
   `slew, rail shorts and rtl <r04_slew_shorts_rtl.rst>`_ and
   `tests <r04_tests.rst>`_.
 - `r05 <r05_make_signoff.rst>`_: ``make signoff`` from a clean checkout
-  with the shift clock balance; stopped in detailed routing at the end of
-  the session, with slow convergence at the flit pins. Two clean runs
+  with the shift clock balance; stopped in detailed routing, which
+  converged slowly at the flit pins. Two clean runs
   before it stopped at global route. The `fourth shift hold attempt
   <r05_shift_hold.rst>`_ has its own record.

@@ -7,9 +7,11 @@ carried the clock balance and the two-pass shift hold repair
 round that is run again by make after DRT-1231, and a second setup repair
 at global route.
 
-The run did not finish in the session: it was still in detailed routing
-when its results had to be committed, and the session's end stops it. It
-has no sign-off verdict, and ``signoff/pending`` keeps r04's figures.
+The run did not reach sign-off. Its detailed routing converged slowly, and
+after its tenth iteration (1,254 violations, 2 h 20 min into the step) it
+was stopped, to give the machine to the CI check and to a trial of the
+changes that the run had shown to be needed. It has no sign-off verdict,
+and ``signoff/pending`` keeps r04's figures.
 
 Two earlier clean runs stopped at global route, and each stop led to a
 commit before the next clone:
@@ -36,8 +38,8 @@ tree and shift hold    10 min       chains of 10 (apb_clk) and 11 (ts_clk) cells
                                     3,054 + 446 shift hold buffers, +9.3 ps
 global route           8 min        overflow 0, setup +26.3 ps, hold +15.0 ps,
                                     63,432 cells and 8,641 um2 without taps
-detailed route         over 90 min  26,864 violations at the first iteration,
-                                    1,735 at the seventh, most at the north-east
+detailed route         stopped      26,864 violations at the first iteration,
+                                    1,254 after the tenth, most at the north-east
                                     corner
 =====================  ===========  ================================================
 
@@ -84,6 +86,17 @@ the excess has another cause, not yet found; placement parasitics, which
 read the port wires shorter than global routing, are the next suspect.
 Removing the excess would clear most of the buffers at the flit pins,
 where the routing converged slowly.
+
+Trial of the changes
+--------------------
+
+From r05's placed database, with the shift sessions' SDC fix and the scan
+clock route of commits a7e9610 and f2d853b (``r05_shift_hold.rst``, trial
+2), the flow's tree, shift and route stages gave 10,401 hold buffers
+instead of 12,166, global routing demand 683,882 instead of 733,674, setup
++85.8 ps at global route instead of +26.3 ps, and 21,630 violations at the
+first iteration of detailed routing instead of 26,864 (r04: 22,419, clean
+after 53 minutes).
 
 Not run
 -------

@@ -27,9 +27,12 @@ ns against 0.32). The fourth shift hold attempt balances the apb_clk and
 ts_clk trees against the core tree in shift with a buffer chain at each
 root; at global route of run r05 it gave +1.4 ps at SS and +13.5 ps at FF
 (`runs/r05_shift_hold.rst`). Run r05, `make signoff` from a clean checkout
-of commit 5fef9c9, was stopped in detailed routing by the end of its
-session, with most routing violations at the flit pins, where the hold
-buffers of the flit inputs crowd (`runs/r05_make_signoff.rst`). The RTL is
+of commit 5fef9c9, was stopped in detailed routing, which converged
+slowly at the flit pins, where the hold buffers of the flit inputs crowd
+(`runs/r05_make_signoff.rst`). Two changes that it led to, the shift
+sessions' port reference and a scan clock route, cut those buffers and
+the routing demand in a trial, and no `make signoff` run has carried them
+yet. The RTL is
 frozen at commit 95d1f09; a later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
@@ -127,8 +130,7 @@ it every check of our own with its planted faults and the hand-off views
 with their check. Run r04 took four to five hours at 8 threads; an ECO
 round that stops on DRT-1231 is now run again by make with the named
 cell's nets cleared, instead of routing the whole design again in the same
-session. Run r05 had spent three hours when it was stopped in detailed
-routing.
+session. Run r05 was stopped in detailed routing after three hours.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
