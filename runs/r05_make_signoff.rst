@@ -96,7 +96,9 @@ clock route of commits a7e9610 and f2d853b (``r05_shift_hold.rst``, trial
 instead of 12,166, global routing demand 683,882 instead of 733,674, setup
 +85.8 ps at global route instead of +26.3 ps, and 21,630 violations at the
 first iteration of detailed routing instead of 26,864 (r04: 22,419, clean
-after 53 minutes).
+after 53 minutes). After the third optimization iteration the trial had
+680 violations, where r05 had 3,259; it was then stopped with the session,
+so it has no routed result.
 
 Not run
 -------
