@@ -59,9 +59,12 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 # reads. The first margin is the functional repair's, because the port
 # paths and chain hops are timed alike in both modes: with 20 ps a run put
 # 3,810 buffers there and global routing then overflowed at the flit B
-# pins. The gated margin applies with scan_en free (flow/shift_hold.tcl).
+# pins. The gated margin applies with scan_en free, and the APB and
+# timestamp registers carry the west margin on top of both
+# (flow/shift_hold.tcl).
 SHIFT_HOLD_MARGIN       := 15
 SHIFT_GATED_HOLD_MARGIN := 10
+SHIFT_WEST_HOLD_MARGIN  := 20
 SHIFT_SDC               := $(FLOW_BUILD)/shift_flow.sdc
 
 # The shift constraints without the case analysis of scan_en, for the
@@ -71,14 +74,15 @@ $(SHIFT_SDC): constraints/shift.sdc
 	sed '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
 	test $$(diff $< $@ | grep -c '^<') -eq 1
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/clock_balance.tcl flow/shift_hold.tcl $(SHIFT_SDC)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/clock_balance.tcl flow/shift_hold.tcl flow/shift_domains.tcl $(SHIFT_SDC)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	$(call FLOW_RUN,flow/clock_balance.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
 	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC)
 	$(call FLOW_RUN,flow/shift_hold.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
 	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC) \
-	  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN)
+	  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN) \
+	  SHIFT_WEST_HOLD_MARGIN=$(SHIFT_WEST_HOLD_MARGIN)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 

@@ -28,6 +28,24 @@ report_tns -min
 # mends the few gated endpoints left after the clock balance without
 # buffering every gated chain hop again, which the functional repair
 # already holds to its own margin.
+# The APB and timestamp registers get more hold uncertainty here, because
+# their paths lost 10 to 19 ps of hold slack at SS between placement
+# parasitics and global routing in a trial on run r05's placed database
+# (timestamp port paths and core-to-APB reads), and ended at -4.0 ps there.
+source [file join [file dirname [info script]] shift_domains.tcl]
+set block [ord::get_db_block]
+set west_clock_pins {}
+foreach domain {apb ts} {
+  foreach name [dict keys [domain_sinks $domain]] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend west_clock_pins [get_pins [$clock_pin getName]]
+    }
+  }
+}
+utl::info FLW 1031 "[llength $west_clock_pins] APB and timestamp registers get $::env(SHIFT_WEST_HOLD_MARGIN) ps more hold uncertainty"
+set_clock_uncertainty -hold [expr {8 + $::env(SHIFT_WEST_HOLD_MARGIN)}] $west_clock_pins
+
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
