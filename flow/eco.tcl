@@ -131,6 +131,28 @@ if {$failed} {
   error $message
 }
 filler_placement $::env(FILL_CELLS)
+
+# SUPPLIES
+# global_connect passes over dont-touch cells, so the scan clock route's
+# buffers, made dont-touch by the tree step, reached run r06's sign-off
+# with no supply net. Their flag is lifted while the rules are applied.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 1204 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
 check_placement
 write_db $::env(ECO_OUTPUT)
