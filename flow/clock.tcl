@@ -118,6 +118,8 @@ for {set step 1} {$step <= 3} {incr step} {
   [$inst findITerm A] connect $scan_net
   set scan_net [odb::dbNet_create $block scan_clock_route_$step]
   [$inst findITerm Y] connect $scan_net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
   $inst setDoNotTouch 1
 }
 $scan_input connect $scan_net
