@@ -13,6 +13,7 @@ r02    2026-12-22  GDS, sign-off   +39       0         +14       0         0    
 r03    2026-12-22  GDS, sign-off   +24       0         +6        0         0      60,114      8,403 (10,650 with macros)
 r04    2026-12-23  GDS, sign-off   +6        0         +6        0         0      61,807      8,571 (10,818 with macros)
 r05    2026-12-23  detailed route  +26 (GR)  0         +15 (GR)  0         --     63,432      8,641 at global route
+r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -34,3 +35,7 @@ Records:
   converged slowly at the flit pins. Two clean runs
   before it stopped at global route. The `fourth shift hold attempt
   <r05_shift_hold.rst>`_ has its own record.
+- `r06 <r06_make_signoff.rst>`_: ``make signoff`` from a clean checkout
+  with the west shift margin and the scan clock route; SIGNOFF PASS after
+  the ECO round's supply step, resumed in the same checkout. The trunk
+  report excerpt is `r06_trunk_report.rst <r06_trunk_report.rst>`_.
