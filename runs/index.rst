@@ -39,3 +39,5 @@ Records:
   with the west shift margin and the scan clock route; SIGNOFF PASS after
   the ECO round's supply step, resumed in the same checkout. The trunk
   report excerpt is `r06_trunk_report.rst <r06_trunk_report.rst>`_.
+  The release run of the sign-off command is in `r06_release.rst
+  <r06_release.rst>`_.

@@ -29,8 +29,9 @@ not been carried by a `make signoff` run. `signoff/pending` is empty. The
 RTL is frozen at commit 95d1f09; a later RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
-Release: none yet. Release 1.0 is to be cut from the figures of run r06
-(commit ad19ada).
+Release: 1.0, tag `v1.0`, with the figures of run r06 (commit ad19ada for
+the ECO round, stream and sign-off; f420878 for the stages before it). The
+sign-off command's release run gave SIGNOFF PASS (`runs/r06_release.rst`).
 
 ## Targets and results
 
