@@ -255,7 +255,10 @@ every SDC object present in the netlist; and every arc of the model within
 5 ps of full timing of the routed layout at its corner. The 5 ps allows for
 the output wire's resistance, which the model leaves out (about 2 ps). The
 check was seen failing on a renamed pin, a moved pin, a shifted arc and a
-fast model with slow delays. It ran on run r04's streamed database.
+fast model with slow delays. It ran on run r04's streamed database, and
+inside run r06's ``make signoff`` on r06's, where every arc was within
+2.4 ps (SS) and 2.2 ps (FF) of full timing. The arc table above is still
+r04's.
 
 What the block does not guarantee
 ---------------------------------
@@ -270,5 +273,6 @@ What the block does not guarantee
 - OCV and uncertainty. The model carries no derates or uncertainty, and the
   chip must apply its own.
 - The block's IR figure for any other bump array than the one above.
-- Sign-off. Run r04 ended SIGNOFF FAIL with shift hold and slew open (see
-  ``signoff/pending``); the views are those of that layout.
+- Sign-off beyond release 1.0's layout. Run r06 gave SIGNOFF PASS after
+  its ECO round was run again with a later commit; the views of release
+  1.0 are those of r06's streamed database.
