@@ -210,14 +210,20 @@ core_clk, apb_clk and ts_clk pins and include the block's clock insertion.
 The model covers ``func``. The scan ports are timed in ``shift`` by the
 block's SDC. VDD and VSS are supply pins of the model.
 
+The table gives the worst bit of each bus, the larger of its rise and fall
+values, and the clock-to-output delay at the SDC's 4 fF load, read from
+run r07's models. The insertion is the earliest and latest clock arrival
+at the core_clk registers without derates, as the model carries none.
+
 ==========================  ==================  ==================
-Arc (run r04)               SS, ps              FF, ps
+Arc (run r07)               SS, ps              FF, ps
 ==========================  ==================  ==================
-flit_a_data setup / hold    136.4 / 92.4        17.7 / 94.5
-flit_b_data setup / hold    129.1 / 83.6        14.3 / 81.9
-rec_a_data clock to output  470.5               273.8
-lat_data clock to output    451.1               261.4
-core_clk insertion          226.6 to 299.1      145.1 to 190.5
+flit_a_data setup / hold    67.0 / 119.5        -15.9 / 105.1
+flit_b_data setup / hold    63.5 / 147.5        -14.3 / 121.0
+rec_a_data clock to output  484.9               274.3
+rec_b_data clock to output  462.9               266.7
+lat_data clock to output    437.8               251.7
+core_clk insertion          220.6 to 293.0      142.6 to 186.2
 ==========================  ==================  ==================
 
 The macros have only a typical Liberty, derated by 10%, and every figure that
@@ -255,24 +261,23 @@ every SDC object present in the netlist; and every arc of the model within
 5 ps of full timing of the routed layout at its corner. The 5 ps allows for
 the output wire's resistance, which the model leaves out (about 2 ps). The
 check was seen failing on a renamed pin, a moved pin, a shifted arc and a
-fast model with slow delays. It ran on run r04's streamed database, and
-inside run r06's ``make signoff`` on r06's, where every arc was within
-2.4 ps (SS) and 2.2 ps (FF) of full timing. The arc table above is still
-r04's.
+fast model with slow delays. In run r07's ``make signoff`` every arc was
+within 2.4 ps (SS) and 2.2 ps (FF) of full timing.
 
 What the block does not guarantee
 ---------------------------------
 
 - Hold at the chip's side of an output port from the model alone. The
-  model has one clock-to-output arc per edge, the latest path, and the
-  earliest output at FF is up to 48 ps sooner (``rec_a_data``: 225.7 ps
-  against 273.8 ps). Output hold must be timed with the netlist and SPEF,
-  or with that margin.
+  model has one clock-to-output arc per bit and edge, the latest path. In
+  run r07 at FF the earliest path of a bit was up to 13.5 ps sooner than
+  its arc (``rec_a_data[206]``), and the earliest ``rec_a_data`` bit left
+  at 223.3 ps against the bus's latest arc of 274.9 ps. Output hold must be
+  timed with the netlist and SPEF, or with that margin.
 - Input slew dependence. The model's setup and hold values are single
   numbers at zero input slew.
 - OCV and uncertainty. The model carries no derates or uncertainty, and the
   chip must apply its own.
 - The block's IR figure for any other bump array than the one above.
-- Sign-off beyond release 1.0's layout. Run r06 gave SIGNOFF PASS after
-  its ECO round was run again with a later commit; the views of release
-  1.0 are those of r06's streamed database.
+- Sign-off of any layout other than run r07's, whose ``make signoff`` from
+  a clean checkout gave SIGNOFF PASS. Release 1.0's views come from r06,
+  and every view that r07 rebuilt is the same apart from dates.

@@ -14,6 +14,7 @@ r03    2026-12-22  GDS, sign-off   +24       0         +6        0         0    
 r04    2026-12-23  GDS, sign-off   +6        0         +6        0         0      61,807      8,571 (10,818 with macros)
 r05    2026-12-23  detailed route  +26 (GR)  0         +15 (GR)  0         --     63,432      8,641 at global route
 r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
+r07    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -41,3 +42,6 @@ Records:
   report excerpt is `r06_trunk_report.rst <r06_trunk_report.rst>`_.
   The release run of the sign-off command is in `r06_release.rst
   <r06_release.rst>`_.
+- `r07 <r07_make_signoff.rst>`_: ``make signoff`` from a clean checkout of
+  commit 8619cee in one uninterrupted command; SIGNOFF PASS with every
+  check of our own, and every figure equal to r06's.
