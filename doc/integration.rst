@@ -279,5 +279,5 @@ What the block does not guarantee
   chip must apply its own.
 - The block's IR figure for any other bump array than the one above.
 - Sign-off of any layout other than run r07's, whose ``make signoff`` from
-  a clean checkout gave SIGNOFF PASS. Release 1.0's views come from r06,
-  and every view that r07 rebuilt is the same apart from dates.
+  a clean checkout gave SIGNOFF PASS. Release 1.1 hands off r07's views.
+  Release 1.0's came from r06 and differ from them only in dates.

@@ -45,3 +45,5 @@ Records:
 - `r07 <r07_make_signoff.rst>`_: ``make signoff`` from a clean checkout of
   commit 8619cee in one uninterrupted command; SIGNOFF PASS with every
   check of our own, and every figure equal to r06's.
+  The release run of the sign-off command for release 1.1 is in
+  `r07_release.rst <r07_release.rst>`_.

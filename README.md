@@ -24,9 +24,10 @@ check passing (`runs/r07_make_signoff.rst`). `signoff/pending` is empty.
 The RTL is frozen at commit 95d1f09; a later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
-Release: 1.0, tag `v1.0`, with the figures of run r06, which r07 repeats
-exactly. The sign-off command's release run gave SIGNOFF PASS
-(`runs/r06_release.rst`).
+Release: 1.1, tag `v1.1`, with the figures and databases of run r07. The
+sign-off command's release run on r07's build gave SIGNOFF PASS
+(`runs/r07_release.rst`). Release 1.0 (tag `v1.0`) carried run r06, whose
+figures r07 repeats exactly.
 
 ## Targets and results
 
