@@ -117,3 +117,9 @@ signoff: gds
 .PHONY: risk-paths
 risk-paths:
 	SIGNOFF_OUT=$(BUILD)/signoff/toyon_tld openroad -exit -no_init -no_splash scripts/report_risk_paths.tcl
+
+# REGISTER FILE CHECK MARGIN
+# The derates of the register file's checks in the mode SDCs (doc/plan.rst)
+.PHONY: macro-margin
+macro-margin:
+	$(PYTHON_EXE) scripts/macro_check_margin.py $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -23,8 +23,27 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The register file has a typical view only, so its own delays carry 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set register_file [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 $register_file
+set_timing_derate -late -cell_delay 1.10 $register_file
+
+# Its setup and hold checks carry the largest change of the kit's flop
+# checks from TT to the loaded corner. The factors are chosen from the
+# loaded Liberty, because a derate cannot name a corner. With both corners
+# loaded, as in the flow, setup takes SS's factor and hold FF's, and the
+# macro inputs' hold at SS is left to sign-off, which loads one corner.
+set register_setup 1.00
+set register_hold 1.00
+if {[llength [get_libs -quiet *_SS_*]]} {
+  set register_setup 1.69
+  set register_hold 1.75
+}
+if {[llength [get_libs -quiet *_FF_*]]} {
+  set register_setup [expr {max($register_setup, 1.13)}]
+  set register_hold 1.00
+}
+set_timing_derate -late -cell_check $register_setup $register_file
+set_timing_derate -early -cell_check $register_hold $register_file
 
 source /opt/signoff/sdc.tcl
 

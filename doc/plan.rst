@@ -115,6 +115,34 @@ data is valid 218 ps after ``rclk`` at the typical corner, and the
 typical-only Liberty is derated by 10%, which gives 240 ps. Read data is
 registered at the next edge with no logic in between.
 
+The macro's setup and hold checks (50 ps on every input against its clock)
+are typical values too. We derive their margin from the kit's own flops,
+clock gates and lockup latches: for each setup and hold check of at least
+20 ps at TT, the largest value of its table at SS and at FF over the same
+at TT. Smaller checks are left out, because a few picoseconds of change
+would read as a large factor there. ``make macro-margin``
+(``scripts/macro_check_margin.py``) prints the table.
+
+======  ===============  ===================================  ==========
+Corner  Check            Largest ratio to TT                  Derate
+======  ===============  ===================================  ==========
+SS      setup            1.689 (DFFHQNx1 LVT, D rise)         1.69
+SS      hold             1.749 (DFFHQNx1 LVT, D fall)         1.75
+FF      setup            1.126 (DFFHQNx3 SLVT, D rise)        1.13
+FF      hold             0.963 (DFFHQNx3 SLVT, D fall)        1.00
+======  ===============  ===================================  ==========
+
+At FF the flops' hold checks shrink, and we take no credit for that. Both
+mode SDCs apply the derates with ``set_timing_derate -cell_check`` on the
+macro, which makes the checks 84.5 ps (setup) and 87.5 ps (hold) at SS and
+56.5 and 50 ps at FF. A derate cannot name a corner, so the SDC chooses
+the factors from the Liberty that is loaded, and keeps the typed checks at
+TT. Sign-off times one corner at a time and gets the table's values. The flow's sessions load both corners
+and take SS's setup factor with FF's hold factor, which leaves the macro
+inputs' hold at SS to sign-off. In trial t08 (the tree of release 1.1's
+flow, placement parasitics) the macro inputs kept +26 ps of hold at SS with
+the SS factor, and had +10 ps at FF.
+
 The silicon result of a read and a write of one row in the same cycle is
 undefined. The address caches do not do it, and the tag tables discard the
 macro word in that case. Macro contents are random after power-up and after

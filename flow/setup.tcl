@@ -22,11 +22,17 @@ set ::plan(column_keep)   0.3        ;# um kept free of pins on each side of a c
 # BUMPS
 # The chip's bump array as the IR analysis assumes it, in um from the die's
 # lower left corner: one bump a rail every pitch in x and y, each a square
-# pad on M9. The VSS array is offset from the VDD array.
+# pad on the kit's bump layer (Pad) above M9, joined by V9 to the M9 straps
+# of its own rail only. The VSS array is offset from the VDD array.
 set ::plan(bump_pitch)    40.0
 set ::plan(bump_pad)      16.0
 set ::plan(bump_vdd)      {20.0 20.0}
 set ::plan(bump_vss)      {30.0 40.0}
+
+# The chip places its copies in orientation R0 at this pitch, a multiple of
+# the bump pitch in x and in y, so that every copy sees the one bump phase
+# that the IR analysis covers.
+set ::plan(copy_pitch)    {240.0 160.0}
 
 # Macro pair centres, west to east
 set ::plan(macro_pairs) {
