@@ -31,6 +31,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/own.mk
 include scripts/reports.mk
+include scripts/pictures.mk
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -108,6 +109,7 @@ signoff: gds
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults || status=1; \
 	$(MAKE) --no-print-directory bumps-check bumps-check-fault || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-faults || status=1; \
+	$(MAKE) --no-print-directory layout-picture layout-picture-fault || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status

@@ -136,9 +136,12 @@ while {$old_net ne "NULL" && $old_net ne $scan_source && [llength [$old_net getI
 
 # TRUNK
 # Two buffers at the reserved taps carry the clock from the mux south to
-# the block centre. Six branch buffers stand at the middle of their branch,
-# so that no branch wire is longer than about 40 um and the branches match
-# by construction.
+# the block centre. Seven branch buffers, five to the regional gates and two
+# to the ungated taps, stand at the middle of their branch, so that no
+# branch wire is longer than about 41 um. The branches are not matched. They
+# run 18 to 82 um from the centre, and the gate arrivals follow at about
+# 0.26 ps/um at SS, which takes about 17 ps of the 30 ps window (trunk
+# report). The tap positions of the plan bound the longest branch.
 lassign [tap_xy trunk_north] x y
 set north_net [trunk_buffer clock_trunk_north $trunk_master $x $y FIRM $root_net]
 lassign [tap_xy trunk_centre] centre_x centre_y

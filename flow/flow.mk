@@ -82,7 +82,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(CLOCK_SCRIPTS) flow/clock_bala
 	$(call FLOW_RUN,flow/shift_hold.tcl) SHIFT_ODB=$(FLOW_RESULTS)/4_cts.odb \
 	  SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC) \
 	  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_GATED_HOLD_MARGIN=$(SHIFT_GATED_HOLD_MARGIN) \
-	  SHIFT_WEST_HOLD_MARGIN=$(SHIFT_WEST_HOLD_MARGIN)
+	  SHIFT_WEST_HOLD_MARGIN=$(SHIFT_WEST_HOLD_MARGIN) SHIFT_BUFFERS=$(FLOW_BUILD)/shift_hold_buffers.txt
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
@@ -150,11 +150,12 @@ place-report: $(FLOW_BUILD)/placed.odb
 	$(call FLOW_RUN,scripts/report_place.tcl)
 	$(ORFS) elapsed
 
-# Trunk arrival at the regional gates, insertion delay, skew and the
-# gated share, from the tree onwards; fails on a missed target. The final
-# report reads the streamed ECO database with its extraction. The bad
-# input is a copy of the tree with the control branch buffer moved to the
-# far corner of the core.
+# Trunk arrival at the regional gates, insertion delay and skew over the
+# flops and register file clock pins, and the gated share, from the tree
+# onwards; fails on a missed target. The final report reads the streamed
+# ECO database with its extraction. The bad inputs are copies of the tree,
+# one with the control branch buffer moved to the far corner of the core,
+# one with a cache read port gate swapped for an x1 gate.
 .PHONY: clock-report clock-report-final clock-report-fault
 clock-report: $(FLOW_BUILD)/cts.odb
 	$(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/cts.odb
@@ -173,6 +174,14 @@ clock-report-fault: $(FLOW_BUILD)/cts.odb
 	! $(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/faults/trunk_moved.odb \
 	  > $(FLOW_BUILD)/faults/report_clock.log 2>&1
 	grep '^FAIL trunk_window_slow' $(FLOW_BUILD)/faults/report_clock.log
+	rm -f $(FLOW_BUILD)/faults/port_gate_weak.odb
+	FAULT_ODB=$(FLOW_BUILD)/cts.odb FAULT_OUTPUT=$(FLOW_BUILD)/faults/port_gate_weak.odb \
+	  openroad -no_init -exit scripts/register_file_fault.tcl > $(FLOW_BUILD)/faults/port_gate_weak.log 2>&1
+	grep '^swapped .* to ICGx1_ASAP7_75t_R' $(FLOW_BUILD)/faults/port_gate_weak.log
+	! $(call FLOW_RUN,scripts/report_clock.tcl) CLOCK_ODB=$(FLOW_BUILD)/faults/port_gate_weak.odb \
+	  > $(FLOW_BUILD)/faults/report_clock_port_gate.log 2>&1
+	grep '^FAIL register_files_slow' $(FLOW_BUILD)/faults/report_clock_port_gate.log
+	grep '^FAIL register_files_fast' $(FLOW_BUILD)/faults/report_clock_port_gate.log
 
 # CHECKS
 # The placed database against the mode constraints, the macro rules and

@@ -46,6 +46,11 @@ foreach domain {apb ts} {
 utl::info FLW 1031 "[llength $west_clock_pins] APB and timestamp registers get $::env(SHIFT_WEST_HOLD_MARGIN) ps more hold uncertainty"
 set_clock_uncertainty -hold [expr {8 + $::env(SHIFT_WEST_HOLD_MARGIN)}] $west_clock_pins
 
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
@@ -61,3 +66,14 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 3 -digits 1
 write_db $::env(SHIFT_OUTPUT)
+
+# BUFFER LIST
+# Names of the cells that this repair added, for the count of their area
+# and power on the signed-off layout
+set file [open $::env(SHIFT_BUFFERS) w]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file

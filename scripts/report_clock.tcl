@@ -18,6 +18,14 @@ set window_limit    30.0    ;# ps, trunk arrival over the five regional gates
 set insertion_limit 350.0   ;# ps, core_clk at the registers
 set skew_limit      80.0    ;# ps, core_clk at the registers
 set gated_limit     85.0    ;# percent of core flops behind a regional gate
+set register_file_pins 16   ;# rclk and wclk of the eight register files
+
+# A register file takes its address and data from registers of its own
+# module and returns its read data to them, all behind one regional gate.
+# Each clock pin must lie within half the skew limit of the mean of that
+# region's flops, so that its skew to them stays within the limit while the
+# flops keep to the other half.
+set register_file_limit [expr {$skew_limit / 2}]
 
 set block [ord::get_db_block]
 set failures 0
@@ -119,22 +127,47 @@ if {![llength $core_flops]} {
   exit 1
 }
 
+# Register file clock pins, each behind its own port gate
+set file_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  foreach pin_name {rclk wclk} {
+    set net [[$inst findITerm $pin_name] getNet]
+    set root [expr {$net eq "NULL" ? "none" : [clock_root $net]}]
+    lassign $root domain gate
+    if {$domain ne "core"} {
+      verdict register_files 0 "[$inst getName]/$pin_name is not clocked from the core clock mux"
+      continue
+    }
+    dict lappend file_pins [expr {$gate eq "" ? "ungated" : $gate}] [$inst getName]/$pin_name
+  }
+}
+
+# Minimum, maximum and skew cover the flops and register file clock pins,
+# the mean the flops alone.
 puts "\ncore_clk at the registers (ps)"
-puts [format "%-18s %6s %8s %8s %8s %8s %8s %8s" region flops "SS min" "SS mean" "SS max" "FF min" "FF mean" "FF max"]
+puts [format "%-18s %6s %5s %8s %8s %8s %8s %8s %8s" region flops files "SS min" "SS mean" "SS max" "FF min" "FF mean" "FF max"]
 set all [dict create slow {} fast {}]
+set flop_mean [dict create]
 dict for {region members} $by_region {
-  set line [format "%-18s %6d" $region [llength $members]]
+  set files [expr {[dict exists $file_pins $region] ? [dict get $file_pins $region] : {}}]
+  set line [format "%-18s %6d %5d" $region [llength $members] [llength $files]]
   foreach corner {slow fast} {
     set times {}
     foreach inst $members {
       lappend times [arrival [get_pins [$inst getName]/CLK] $corner]
     }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set flop_mean $region $corner $mean
+    foreach pin $files {
+      lappend times [arrival [get_pins $pin] $corner]
+    }
     dict set all $corner [concat [dict get $all $corner] $times]
-    append line [format " %8.1f %8.1f %8.1f" [tcl::mathfunc::min {*}$times] \
-      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    append line [format " %8.1f %8.1f %8.1f" [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
   }
   puts $line
 }
+set sinks [llength [dict get $all slow]]
 foreach corner {slow fast} {
   set times [dict get $all $corner]
   set latest [tcl::mathfunc::max {*}$times]
@@ -142,20 +175,49 @@ foreach corner {slow fast} {
   set label [expr {$corner eq "slow" ? "SS" : "FF"}]
   if {$corner eq "slow"} {
     verdict insertion_delay [expr {$latest <= $insertion_limit}] \
-      [format "%.1f ps at SS (limit %.0f)" $latest $insertion_limit]
+      [format "%.1f ps at SS over %d core sinks (limit %.0f)" $latest $sinks $insertion_limit]
   }
-  verdict skew_$corner [expr {$skew <= $skew_limit}] [format "%.1f ps at %s (limit %.0f)" $skew $label $skew_limit]
+  verdict skew_$corner [expr {$skew <= $skew_limit}] \
+    [format "%.1f ps at %s over %d core sinks (limit %.0f)" $skew $label $sinks $skew_limit]
 }
 
 # REGISTER FILE CLOCK PINS
-# Against the mean of the flops of the same region, at the slow corner.
-puts "\nRegister file clock pins (ps, SS)"
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  foreach pin_name {rclk wclk} {
-    set pin [get_pins [$inst getName]/$pin_name]
-    puts [format "%-44s %8.1f" [get_full_name $pin] [arrival $pin slow]]
+puts "\nRegister file clock pins against their region's flop mean (ps)"
+puts [format "%-58s %-16s %8s %8s %8s %8s" pin region "SS" "offset" "FF" "offset"]
+set found 0
+set outside [dict create slow {} fast {}]
+set largest [dict create slow 0.0 fast 0.0]
+dict for {region pins} $file_pins {
+  foreach pin $pins {
+    if {![dict exists $flop_mean $region]} {
+      verdict register_files 0 "$pin is in $region, which has no core flop"
+      continue
+    }
+    incr found
+    set line [format "%-58s %-16s" [string map {\\ ""} $pin] $region]
+    foreach corner {slow fast} {
+      set time [arrival [get_pins $pin] $corner]
+      set offset [expr {$time - [dict get $flop_mean $region $corner]}]
+      append line [format " %8.1f %8.1f" $time $offset]
+      if {abs($offset) > $register_file_limit} {
+        dict lappend outside $corner [string map {\\ ""} $pin]
+      }
+      if {abs($offset) > abs([dict get $largest $corner])} {
+        dict set largest $corner $offset
+      }
+    }
+    puts $line
   }
+}
+verdict register_files [expr {$found == $register_file_pins}] \
+  "$found of $register_file_pins clock pins traced to the core clock mux"
+foreach corner {slow fast} {
+  set label [expr {$corner eq "slow" ? "SS" : "FF"}]
+  set pins [dict get $outside $corner]
+  verdict register_files_$corner [expr {![llength $pins]}] [format \
+    "%d of %d clock pins more than %.0f ps off their region's flop mean at %s, largest offset %.1f ps%s" \
+    [llength $pins] $found $register_file_limit $label [dict get $largest $corner] \
+    [expr {[llength $pins] ? ", first [lindex $pins 0]" : ""}]]
 }
 
 # GATED SHARE

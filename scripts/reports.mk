@@ -1,7 +1,8 @@
 # TRUNK ARRIVAL REPORT
-# core_clk at the five regional gates and in the register trees below them,
-# on the streamed database with its extraction. Each corner is timed in an
-# OpenROAD session of its own and adds its section to the report.
+# core_clk at the five regional gates with their routed branch lengths, and
+# at the flops and register files below them, on the streamed database with
+# its extraction. Each corner is timed in an OpenROAD session of its own and
+# adds its section to the report.
 TRUNK_ODB    ?= $(FLOW_BUILD)/eco.odb
 TRUNK_SPEF   ?= $(FLOW_BUILD)/eco.spef
 TRUNK_REPORT ?= $(abspath $(BUILD)/reports/trunk.txt)
@@ -29,8 +30,10 @@ trunk-report: $(TRUNK_ODB) $(TRUNK_SPEF)
 
 # FAULTS
 # The control branch buffer swapped for a hold buffer must open the window
-# at both corners. A SPEF without the trunk nets (names starting clock_)
-# leaves them without parasitics, which must fail as well.
+# at both corners, and a cache read port gate swapped for an x1 gate must
+# put its register file clock pin out of step with its tree at both. A SPEF
+# without the trunk nets (names starting clock_) leaves them without
+# parasitics, which must fail as well.
 TRUNK_FAULTS := $(abspath $(BUILD)/reports/faults)
 
 trunk-report-fault: $(TRUNK_ODB) $(TRUNK_SPEF)
@@ -46,6 +49,14 @@ trunk-report-fault: $(TRUNK_ODB) $(TRUNK_SPEF)
 	  TRUNK_REPORT=$(TRUNK_FAULTS)/branch_slow.txt > $(TRUNK_FAULTS)/branch_slow_report.log 2>&1
 	grep '^FAIL trunk_window_slow' $(TRUNK_FAULTS)/branch_slow.txt
 	grep '^FAIL trunk_window_fast' $(TRUNK_FAULTS)/branch_slow.txt
+	rm -f $(TRUNK_FAULTS)/port_gate_weak.odb
+	FAULT_ODB=$(TRUNK_ODB) FAULT_OUTPUT=$(TRUNK_FAULTS)/port_gate_weak.odb \
+	  openroad -no_init -exit scripts/register_file_fault.tcl > $(TRUNK_FAULTS)/port_gate_weak.log 2>&1
+	grep '^swapped .* to ICGx1_ASAP7_75t_R' $(TRUNK_FAULTS)/port_gate_weak.log
+	! $(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(TRUNK_FAULTS)/port_gate_weak.odb \
+	  TRUNK_REPORT=$(TRUNK_FAULTS)/port_gate_weak.txt > $(TRUNK_FAULTS)/port_gate_weak_report.log 2>&1
+	grep '^FAIL register_files_slow' $(TRUNK_FAULTS)/port_gate_weak.txt
+	grep '^FAIL register_files_fast' $(TRUNK_FAULTS)/port_gate_weak.txt
 	awk '/^\*NAME_MAP/ { names = 1 } /^\*PORTS/ { names = 0 } names && $$2 ~ /^clock_/ { trunk[$$1] = 1 } \
 	  /^\*D_NET/ { skip = ($$2 in trunk) } skip && /^\*END/ { skip = 0; next } !skip' \
 	  $(TRUNK_SPEF) > $(TRUNK_FAULTS)/no_trunk.spef
