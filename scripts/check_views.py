@@ -4,21 +4,39 @@ import fnmatch
 import gzip
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 import xml.etree.ElementTree as ElementTree
 
 DESIGN = "toyon_tld"
 CORNERS = {"ss": "slow", "ff": "fast"}
 MODES = ("func", "shift")
 
+# Ports that full timing must reach in each mode, by direction. In shift
+# every chain end is timed on scan_clk as well as the functional ports.
+# Unused bits of the APB buses have no path and are left out.
+TIMED_PORTS = {
+    "func": {"input": ("flit_*", "ts_gray*"),
+             "output": ("rec_*", "lat_*", "apb_prdata*", "apb_pready", "apb_pslverr")},
+    "shift": {"input": ("flit_*", "ts_gray*", "scan_in*"),
+              "output": ("rec_*", "lat_*", "apb_prdata*", "apb_pready", "apb_pslverr", "scan_out*")},
+}
+
+# Liberty views: name, mode, corner and whether it is the early model. The
+# functional models carry no mode in their names.
+MODELS = [(f"{'' if mode == 'func' else mode + '_'}{corner}{'_early' if early else ''}", mode, corner, early)
+          for mode in MODES for corner in CORNERS for early in (False, True)]
+
 # Input constraints and clock insertion come from the same timing graph as
-# the reference and agree to rounding. A clock-to-output arc is the output
-# driver's own table shifted by the external load, which leaves out the
-# resistance of the wire from the driver to the pin: on the routed layout
-# the model read up to 2.4 ps early. 5 ps covers that, and still fails a
+# the reference and agree to rounding. Output tables are set from full
+# timing at two loads outside the block and read between them at the
+# reference's load, within 0.4 ps on the CTS database. 5 ps still fails a
 # model that is off by a sixth of the 28 ps setup uncertainty.
 ARC_TOLERANCE_PS = 5.0
 INSERTION_TOLERANCE_PS = 5.0
+CHIP_TIMEOUT_S = 600
 
 # Pin plan of flow/pins.tcl: edge, layers and port patterns
 PIN_PLAN = (
@@ -370,13 +388,15 @@ def read_sdc(path):
 
 # REFERENCE TIMING
 def read_reference(path):
-    reference = {"corner": None, "insertion": {}, "arcs": {}, "loads": {}, "ended": False}
+    reference = {"mode": None, "corner": None, "insertion": {}, "arcs": {}, "loads": {}, "ended": False}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "corner" and len(words) == 2:
+            if words[0] == "mode" and len(words) == 2:
+                reference["mode"] = words[1]
+            elif words[0] == "corner" and len(words) == 2:
                 reference["corner"] = words[1]
             elif words[0] == "insertion" and len(words) == 4:
                 reference["insertion"][(words[1], words[2])] = float(words[3])
@@ -429,19 +449,22 @@ def planned_side(port):
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views against each other and against timing")
     parser.add_argument("views", help="folder of the views")
-    parser.add_argument("reference_ss", help="port timing of the routed layout at SS")
-    parser.add_argument("reference_ff", help="port timing of the routed layout at FF")
+    parser.add_argument("references", nargs=4, metavar="reference",
+                        help="port timing of the routed layout: func at SS and FF, then shift at SS and FF")
     parser.add_argument("--tech", required=True, help="KLayout technology file of the stream")
     arguments = parser.parse_args()
 
     stem = os.path.join(arguments.views, DESIGN)
     files = {
         "gds": f"{stem}.gds", "lef": f"{stem}.lef", "netlist": f"{stem}.v", "netlist_pg": f"{stem}_pg.v",
-        "spef": f"{stem}.spef", "liberty_ss": f"{stem}_ss.lib", "liberty_ff": f"{stem}_ff.lib",
-        "sdc_func": f"{stem}_func.sdc", "sdc_shift": f"{stem}_shift.sdc",
-        "reference_ss": arguments.reference_ss, "reference_ff": arguments.reference_ff,
+        "spef": f"{stem}.spef", "sdc_func": f"{stem}_func.sdc", "sdc_shift": f"{stem}_shift.sdc",
         "tech": arguments.tech,
     }
+    for name, _, _, _ in MODELS:
+        files[f"liberty_{name}"] = f"{stem}_{name}.lib"
+    references = [(mode, corner) for mode in MODES for corner in CORNERS]
+    for (mode, corner), path in zip(references, arguments.references):
+        files[f"reference_{mode}_{corner}"] = path
     absent = [key for key, path in files.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     hold("files", not absent, f"{len(files) - len(absent)} of {len(files)} views and inputs present",
          f"missing or empty: {listing(files[key] for key in absent)}")
@@ -450,11 +473,11 @@ def main():
     views = {}
     readers = {
         "netlist": read_verilog, "netlist_pg": read_verilog, "lef": read_lef, "spef": read_spef,
-        "liberty_ss": liberty_model, "liberty_ff": liberty_model,
         "sdc_func": read_sdc, "sdc_shift": read_sdc,
-        "reference_ss": read_reference, "reference_ff": read_reference,
         "gds": lambda path: read_gds(path, files["tech"]),
     }
+    readers.update({f"liberty_{name}": liberty_model for name, _, _, _ in MODELS})
+    readers.update({f"reference_{mode}_{corner}": read_reference for mode, corner in references})
     for key, reader in readers.items():
         if key in absent or (key == "gds" and "tech" in absent):
             result("FAIL", f"read_{key}", "not read, the file is missing")
@@ -487,9 +510,9 @@ def main():
         names["spef"] = views["spef"][0]
     if "gds" in views:
         names["gds"] = views["gds"][0]
-    for corner in CORNERS:
-        if f"liberty_{corner}" in views:
-            names[f"liberty_{corner}"] = views[f"liberty_{corner}"]["cell"]
+    for name, _, _, _ in MODELS:
+        if f"liberty_{name}" in views:
+            names[f"liberty_{name}"] = views[f"liberty_{name}"]["cell"]
     odd = {key: name for key, name in names.items() if name != DESIGN}
     hold("design_name", not odd, f"{len(names)} views name the block {DESIGN}",
          "; ".join(f"{key} names {name}" for key, name in odd.items()))
@@ -506,11 +529,11 @@ def main():
         lef_pins = views["lef"]["pins"]
         signals = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
         compare_ports("lef", signals, netlist)
-    for corner in CORNERS:
-        if ready(f"ports_liberty_{corner}", f"liberty_{corner}"):
-            model = views[f"liberty_{corner}"]
-            compare_ports(f"liberty_{corner}", model["ports"], netlist)
-            hold(f"supplies_liberty_{corner}", model["supplies"] == SUPPLY_TYPES,
+    for name, _, _, _ in MODELS:
+        if ready(f"ports_liberty_{name}", f"liberty_{name}"):
+            model = views[f"liberty_{name}"]
+            compare_ports(f"liberty_{name}", model["ports"], netlist)
+            hold(f"supplies_liberty_{name}", model["supplies"] == SUPPLY_TYPES,
                  "VDD and VSS are the model's supply pins", f"found {model['supplies'] or 'none'}")
     if ready("ports_spef", "spef"):
         compare_ports("spef", views["spef"][1], netlist)
@@ -619,19 +642,105 @@ def main():
              f"{sum(len(found) for found in labels.values())} labels, each on its LEF pin's layer and inside its shape",
              listing(wrong))
 
+    # TIMED PORTS
+    # Without this a mode that STA leaves partly untimed (a clock stopped by
+    # case analysis) passes, because the arcs are matched to the reference.
+    for mode in MODES:
+        for corner in CORNERS:
+            label = f"{'' if mode == 'func' else mode + '_'}{corner}"
+            if not ready(f"timed_{label}", f"reference_{mode}_{corner}"):
+                continue
+            kinds = {}
+            for (port, kind, _, _) in views[f"reference_{mode}_{corner}"]["arcs"]:
+                kinds.setdefault(port, set()).add(kind)
+            needed = {"input": {"setup", "hold"}, "output": {"latest", "earliest"}}
+            untimed = []
+            count = 0
+            for port, direction in netlist.items():
+                patterns = TIMED_PORTS[mode].get(direction, ())
+                if not any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+                    continue
+                count += 1
+                if not needed[direction] <= kinds.get(port, set()):
+                    untimed.append(f"{port} without {' and '.join(sorted(needed[direction] - kinds.get(port, set())))}")
+            hold(f"timed_{label}", not untimed and count > 0,
+                 f"{count} data and scan port bits timed in {mode} at {CORNERS[corner]}, both min and max",
+                 f"{len(untimed)} not: {listing(untimed)}")
+
     # TIMING ARCS
-    for corner, flow_corner in CORNERS.items():
-        if ready(f"arcs_{corner}", f"liberty_{corner}", f"reference_{corner}"):
+    for name, mode, corner, early in MODELS:
+        if ready(f"arcs_{name}", f"liberty_{name}", f"reference_{mode}_{corner}"):
             try:
-                compare_arcs(corner, flow_corner, views[f"liberty_{corner}"], views[f"reference_{corner}"])
+                compare_arcs(name, mode, CORNERS[corner], early, views[f"liberty_{name}"],
+                             views[f"reference_{mode}_{corner}"])
             except ParseError as error:
-                result("FAIL", f"arcs_{corner}", str(error))
+                result("FAIL", f"arcs_{name}", str(error))
+
+    # CHIP TIMING
+    # OpenSTA reads each mode's late and early model as a chip would, with
+    # -max and -min, around one instance of the block. Its input setup and
+    # hold and its earliest and latest output arrivals must agree with full
+    # timing.
+    for mode in MODES:
+        for corner in CORNERS:
+            label = f"{'' if mode == 'func' else mode + '_'}{corner}"
+            if ready(f"chip_{label}", "netlist", f"liberty_{label}", f"liberty_{label}_early",
+                     f"reference_{mode}_{corner}"):
+                chip_timing(f"chip_{label}", files["netlist"], files[f"liberty_{label}"],
+                            files[f"liberty_{label}_early"], files[f"reference_{mode}_{corner}"],
+                            views[f"reference_{mode}_{corner}"])
     return finish()
 
 
-def compare_arcs(corner, flow_corner, model, reference):
-    if reference["corner"] != flow_corner:
-        result("FAIL", f"arcs_{corner}", f"reference was timed at {reference['corner']}, not {flow_corner}")
+def chip_timing(name, netlist, late, early, reference_path, reference):
+    sta = shutil.which("sta")
+    if sta is None:
+        result("FAIL", name, "OpenSTA (sta) is not on the path")
+        return
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_chip.tcl")
+    with tempfile.TemporaryDirectory() as folder:
+        environment = dict(os.environ, VIEWS_NETLIST=os.path.abspath(netlist), VIEWS_LATE=os.path.abspath(late),
+                           VIEWS_EARLY=os.path.abspath(early), VIEWS_REFERENCE=os.path.abspath(reference_path),
+                           VIEWS_TOP=os.path.join(folder, "chip_top.v"), VIEWS_CHIP=os.path.join(folder, "chip.txt"))
+        try:
+            run = subprocess.run([sta, "-no_init", "-no_splash", "-exit", script], env=environment,
+                                 capture_output=True, text=True, timeout=CHIP_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            result("FAIL", name, f"OpenSTA ran past {CHIP_TIMEOUT_S} s")
+            return
+        errors = [line for line in (run.stdout + run.stderr).splitlines() if re.match(r"(Error|Warning)", line)]
+        if run.returncode != 0 or errors:
+            result("FAIL", name, f"OpenSTA exit status {run.returncode}: {listing(errors, 2) or run.stderr[-200:]}")
+            return
+        try:
+            chip = read_reference(environment["VIEWS_CHIP"])
+        except (OSError, ParseError) as error:
+            result("FAIL", name, f"chip timing not read: {error}")
+            return
+    problems = []
+    compared = 0
+    worst = 0.0
+    for (port, kind, edge, clock), value in sorted(reference["arcs"].items()):
+        if kind not in ("setup", "hold", "latest", "earliest"):
+            continue
+        timed = chip["arcs"].get((port, kind, edge, clock))
+        if timed is None:
+            problems.append(f"{port} {kind} {edge} not timed")
+            continue
+        compared += 1
+        worst = max(worst, abs(timed - value))
+        if abs(timed - value) > ARC_TOLERANCE_PS:
+            problems.append(f"{port} {kind} {edge} {timed:.1f} ps, STA {value:.1f} ps")
+    hold(name, not problems and compared > 0,
+         f"OpenSTA reads both models around an instance, {compared} port arcs within "
+         f"{ARC_TOLERANCE_PS:g} ps of full timing, largest difference {worst:.1f} ps",
+         f"{len(problems)} off: {listing(problems)}" if problems else "nothing compared")
+
+
+def compare_arcs(name, mode, flow_corner, early, model, reference):
+    if reference["mode"] != mode or reference["corner"] != flow_corner:
+        result("FAIL", f"arcs_{name}", f"reference was timed in {reference['mode']} at {reference['corner']}, "
+                                       f"not in {mode} at {flow_corner}")
         return
     arcs = model["arcs"]
 
@@ -647,18 +756,19 @@ def compare_arcs(corner, flow_corner, model, reference):
         shown.append(f"{clock} {side} {modelled:.1f} ps (STA {value:.1f})")
         if abs(modelled - value) > INSERTION_TOLERANCE_PS:
             off.append(f"{clock} {side} {modelled:.1f} ps, STA {value:.1f} ps")
-    hold(f"insertion_{corner}", not off and bool(shown),
+    hold(f"insertion_{name}", not off and bool(shown),
          f"clock insertion within {INSERTION_TOLERANCE_PS:g} ps of STA: " + "; ".join(shown), listing(off))
 
     # PORT ARCS
-    # Inputs by their setup and hold constraints, outputs by the latest
-    # clock-to-output delay at the reference's load. The model has no
-    # earliest clock-to-output, so that figure is shown beside it only.
-    pairs = {"setup": "setup_rising", "hold": "hold_rising", "latest": "rising_edge"}
+    # Inputs by their setup and hold constraints, outputs by the
+    # clock-to-output delay at the reference's load: the latest path in the
+    # late model and the earliest in the early one.
+    output_kind = "earliest" if early else "latest"
+    pairs = {"setup": "setup_rising", "hold": "hold_rising", output_kind: "rising_edge"}
     tables = {
         "setup": {"rise": "rise_constraint", "fall": "fall_constraint"},
         "hold": {"rise": "rise_constraint", "fall": "fall_constraint"},
-        "latest": {"rise": "cell_rise", "fall": "cell_fall"},
+        output_kind: {"rise": "cell_rise", "fall": "cell_fall"},
     }
     rows = {}
     problems = []
@@ -675,7 +785,7 @@ def compare_arcs(corner, flow_corner, model, reference):
             problems.append(f"{port} has no {kind} arc to {clock} for a {edge} edge")
             continue
         index, values = arcs[key]
-        if kind == "latest":
+        if kind == output_kind:
             if port not in reference["loads"]:
                 problems.append(f"{port} has no reference load")
                 continue
@@ -689,27 +799,25 @@ def compare_arcs(corner, flow_corner, model, reference):
         difference = modelled - value
         if abs(difference) > ARC_TOLERANCE_PS:
             problems.append(f"{port} {kind} {edge} {modelled:.1f} ps, STA {value:.1f} ps")
+        # The bus's worst bit: the earliest output, otherwise the largest value
+        worse = min if kind == "earliest" else max
         row = rows.setdefault((bus_name(port), kind, clock), {"model": modelled, "sta": value, "difference": 0.0,
                                                               "bits": set()})
         row["bits"].add(port)
-        row["model"] = max(row["model"], modelled)
-        row["sta"] = max(row["sta"], value)
+        row["model"] = worse(row["model"], modelled)
+        row["sta"] = worse(row["sta"], value)
         if abs(difference) > abs(row["difference"]):
             row["difference"] = difference
-        earliest = reference["arcs"].get((port, "earliest", edge, clock))
-        if kind == "latest" and earliest is not None:
-            row["earliest"] = min(row.get("earliest", earliest), earliest)
 
     worst = max((abs(row["difference"]) for row in rows.values()), default=0.0)
-    hold(f"arcs_{corner}", not problems and compared > 0,
-         f"{compared} port arcs within {ARC_TOLERANCE_PS:g} ps of STA at {flow_corner}, largest difference {worst:.1f} ps",
+    hold(f"arcs_{name}", not problems and compared > 0,
+         f"{compared} port arcs within {ARC_TOLERANCE_PS:g} ps of STA in {mode} at {flow_corner}, "
+         f"largest difference {worst:.1f} ps",
          f"{len(problems)} off: {listing(problems)}" if problems else "nothing compared")
-    print(f"  {'port':<14} {'arc':<7} {'clock':<9} {'bits':>4} {'model ps':>9} {'STA ps':>9} {'diff ps':>8} "
-          f"{'STA earliest ps':>16}")
+    print(f"  {'port':<14} {'arc':<8} {'clock':<9} {'bits':>4} {'model ps':>9} {'STA ps':>9} {'diff ps':>8}")
     for (bus, kind, clock), row in sorted(rows.items()):
-        earliest = f"{row['earliest']:16.1f}" if "earliest" in row else ""
-        print(f"  {bus:<14} {kind:<7} {clock:<9} {len(row['bits']):4d} {row['model']:9.1f} {row['sta']:9.1f} "
-              f"{row['difference']:8.1f} {earliest}")
+        print(f"  {bus:<14} {kind:<8} {clock:<9} {len(row['bits']):4d} {row['model']:9.1f} {row['sta']:9.1f} "
+              f"{row['difference']:8.1f}")
     only_bounded = {port for port in bounded if not any(key[0] == port and key[1] in pairs for key in reference["arcs"])}
     if only_bounded:
         print(f"  not compared, bounded by set_max_delay only: {listing(only_bounded, 8)}")

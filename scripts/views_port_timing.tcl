@@ -21,6 +21,7 @@ foreach cell [get_lib_cells -quiet */fakeregfile_128x64] {
 }
 
 set out [open $::env(VIEWS_REFERENCE) w]
+puts $out "mode $::env(VIEWS_MODE)"
 puts $out "corner $corner"
 proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
