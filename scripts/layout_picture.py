@@ -43,7 +43,8 @@ with open(boxes_path) as boxes:
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-index = view.add_layout(layout, True) if False else view.show_layout(layout, True)
+view.show_layout(layout, True)
+view.clear_layers()
 for unit, colour in colours.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(colours).index(unit) + 1}/0@1"
