@@ -145,7 +145,7 @@ proc routed_length {net from to} {
   if {$wire eq "NULL"} {
     return ""
   }
-  set links [dict create]
+  set segments {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
@@ -153,15 +153,53 @@ proc routed_length {net from to} {
   while {[$iterator getNextPath $path]} {
     set point [$path cget -point]
     set previous [list [$point getX] [$point getY]]
-    dict lappend links $previous
+    lappend segments [list $previous $previous]
     while {[$iterator getNextShape $shape]} {
       set point [$shape cget -point]
       set node [list [$point getX] [$point getY]]
       if {$node eq $previous} continue
-      set length [expr {abs([lindex $node 0] - [lindex $previous 0]) + abs([lindex $node 1] - [lindex $previous 1])}]
-      dict lappend links $previous $node $length
-      dict lappend links $node $previous $length
+      lappend segments [list $previous $node]
       set previous $node
+    }
+  }
+
+  # A branch of the wire can start inside another path's segment (a T
+  # junction, as the ECO round's router leaves them), so every segment is
+  # split at each path point that lies on it.
+  set nodes [dict create]
+  foreach segment $segments {
+    foreach node $segment {
+      dict set nodes $node 1
+    }
+  }
+  set links [dict create]
+  foreach node [dict keys $nodes] {
+    dict set links $node {}
+  }
+  foreach segment $segments {
+    lassign $segment first last
+    if {$first eq $last} continue
+    lassign $first x1 y1
+    lassign $last x2 y2
+    set inner [list $first $last]
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {$node eq $first || $node eq $last} continue
+      if {($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))
+          || ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        lappend inner $node
+      }
+    }
+    set inner [lsort -unique [lmap node $inner {
+      format "%020.0f %s" [expr {abs([lindex $node 0] - $x1) + abs([lindex $node 1] - $y1)}] $node
+    }]]
+    set chain [lmap item $inner {lrange $item 1 2}]
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      set a [lindex $chain [expr {$index - 1}]]
+      set b [lindex $chain $index]
+      set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      dict lappend links $a $b $length
+      dict lappend links $b $a $length
     }
   }
 
