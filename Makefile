@@ -125,3 +125,12 @@ risk-paths:
 .PHONY: macro-margin
 macro-margin:
 	$(PYTHON_EXE) scripts/macro_check_margin.py $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# SHIFT HOLD BUFFERS
+# Count, area and power of the cells that the shift hold repair added, on
+# the signed-off database with the sign-off power run's table
+.PHONY: shift-hold-report
+shift-hold-report:
+	SHIFT_ODB=$(FLOW_BUILD)/eco.odb SHIFT_BUFFERS=$(FLOW_BUILD)/shift_hold_buffers.txt \
+	  SHIFT_POWER=$(BUILD)/signoff/toyon_tld/power/instances.tsv \
+	  openroad -exit -no_init -no_splash scripts/report_shift_hold.tcl

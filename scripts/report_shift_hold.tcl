@@ -7,9 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 set file [open $::env(SHIFT_POWER)]
 set header [split [gets $file] "\t"]
 set name_column [lsearch -exact $header instance]
-set power_column [lsearch -exact $header total]
+set power_column [lsearch -exact $header total_w]
 if {$name_column < 0 || $power_column < 0} {
-  utl::error FLW 1401 "the power table has no instance or total column: $header"
+  utl::error FLW 1401 "the power table has no instance or total_w column: $header"
 }
 set power [dict create]
 while {[gets $file line] >= 0} {
@@ -47,9 +47,9 @@ foreach value [dict values $power] {
   set block_power [expr {$block_power + $value}]
 }
 
-puts "shift hold buffers added: [llength $names], on the database: $count of $cells cells"
+puts "shift hold buffers added: [llength $names], on the database: $count (of $cells instances, fill and taps included)"
 puts [format "area: %.1f um2" $area]
-puts [format "power: %.3f mW of %.3f mW in the power table (%.1f%%)" [expr {$total_power * 1e3}] \
+puts [format "power: %.3f mW of %.3f mW in the power table, without the power added per macro (%.1f%%)" [expr {$total_power * 1e3}] \
   [expr {$block_power * 1e3}] [expr {100.0 * $total_power / $block_power}]]
 foreach {master number} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
   puts "  $master $number"
