@@ -9,7 +9,8 @@ to the architecture, each with the case that forced it. R12 to R14 are rules
 that our Murphi message model found missing from the interface
 specification as first written, and all three are now part of it. R15 was a
 limit of our own four-state reset check, now fixed. R16 and R17 come from the review
-of the power grid that replaced the grid of run r03. Their figures come from
+of the power grid that replaced the grid of run r03. R18 to R24 come from a
+read of release 1.1 as the chip team receives it. Their figures come from
 a resistive model of the floorplan database's grid with the kit's
 resistances, the bump feed points of ``signoff/bumps.toml`` and uniform cell
 current, and are estimates until sign-off measures the drop. No target was
@@ -224,6 +225,93 @@ Murphi run of ``make model``.
        M3 straps at the channel edges would halve the span if the margin is
        ever needed.
      - sign-off IR drop of run r04 at the rails beside the macro pairs
+
+   * - R18
+     - Copies abutted as the integration notes allowed. The outline
+       (199.26 x 99.63 um) is no multiple of the 40 um bump pitch, so a copy
+       abutted on the north starts at y = 99.63 um and sees VDD rows at
+       0.37, 40.37 and 80.37 um and VSS rows at 20.37, 60.37 and 100.37 um
+       in its own frame, the rails swapped, and each copy abutted on the east
+       is 0.74 um further off. The block's IR analysis covers none of them.
+     - high
+     - Copies in R0 only at a pitch of 240 x 160 um or larger multiples of
+       40 um, which leaves channels of 40.74 and 60.37 um and one bump phase
+       for all 16 (``flow/setup.tcl``, integration notes). The bump is a pad
+       on the Pad layer, joined by V9 to its own rail's M9 straps only.
+     - ``scripts/bump_sources.tcl`` stops on a pitch that is no multiple of
+       the bump pitch; sign-off IR drop of run r08 for the one phase
+   * - R19
+     - The chip times its 256 scan chains and its hold at ``rec_*`` and
+       ``lat_*`` from the block's models. Both were written from the
+       functional SDC only, so they had no scan_clk, ``scan_in`` or
+       ``scan_out`` arcs, and at FF each output arc was the latest path. In
+       run r07 the earliest ``rec_a_data`` bit left at 223.3 ps against the
+       bus's latest arc of 274.9 ps, so the chip's output hold read up to
+       13.5 ps optimistic a bit (``rec_a_data[206]``).
+     - high
+     - Late and early models of both modes at SS and FF, the early ones with
+       the earliest clock-to-output paths and input hold from the earliest
+       data path. What the models cannot give is listed in the integration
+       notes with its margin and the netlist with SPEF as the view.
+     - ``make views-check``: every arc of the eight models, min and max,
+       within 5 ps of full timing in run r08; the fault of an early arc
+       shifted by 10 ps is caught
+   * - R20
+     - The 16 ``rclk`` and ``wclk`` pins of the macros hang on their own
+       port gates two levels above a leaf, and the clock reports counted
+       only SDF* and DFF* cells, so no insertion or skew figure held them.
+       The tree script said the trunk branches match by construction,
+       while they run 18 to 82 um from the centre tap and the gate
+       arrivals follow them.
+     - medium
+     - The pins count as core_clk sinks in insertion and skew at SS and FF,
+       each within 40 ps of the mean of its own region's flops. The branch
+       table of the trunk report gives each branch's length and the part
+       of the window that length takes. The trunk report of the run of
+       record is committed as written.
+     - ``make trunk-report`` and ``clock-report-final`` of run r08; fault
+       of a read port gate swapped for ICGx1 (``FAIL register_files_slow``
+       and ``_fast``)
+   * - R21
+     - The macro's typical-only Liberty was derated on its delays but not
+       on its 50 ps setup and hold checks, so those were taken at SS and
+       FF as at TT. Run r06's worst functional hold at FF (+14.3 ps) ended
+       at a cache macro's ``wdata_in[21]``.
+     - medium
+     - The checks carry the largest change of the kit's flop checks from
+       TT: setup 1.69 and hold 1.75 at SS, setup 1.13 and hold 1.00 at FF
+       (plan, Memories), by ``set_timing_derate -cell_check`` in both mode
+       SDCs. Macro-dependent figures are marked as estimates in the
+       README's table.
+     - sign-off slack of run r08 in both modes at SS and FF
+   * - R22
+     - Every recorded verdict of r06 and r07 listed lock as not applicable,
+       because their clones had no lock beside them, and the release record
+       of r07 left that line out.
+     - low
+     - The run of record and the release run of 1.2 ran in checkouts where
+       the sign-off command compares the lock, and their records show every
+       N/A line with its reason.
+     - ``runs/r08_make_signoff.rst``, ``runs/r08_release.rst``
+   * - R23
+     - The README called ``runs/eco.png``, a plot of cell boxes by unit,
+       the routed layout.
+     - low
+     - ``runs/layout.png`` and ``runs/layout_north.png`` are drawn from the
+       streamed GDS by ``make layout-picture``, and the cell plot is
+       captioned as the placement plot that it is.
+     - ``make layout-picture-fault``: a missing stream and a stream without
+       M9 fail
+   * - R24
+     - The functional SDC holds ``scan_in`` at 0 by case analysis, which
+       the integration notes did not ask of the chip. About 2,000 shift
+       hold buffers that fix functional D inputs that shift does not use
+       (the scan flop's D check has no condition) were not counted.
+     - low
+     - The integration notes require ``scan_in`` low outside test and give
+       the count, area and power of the shift hold buffers.
+     - ``scripts/report_shift_hold.tcl`` on run r08's database and power
+       table
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``

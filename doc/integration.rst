@@ -30,9 +30,9 @@ supply pins                     VDD and VSS on the M9 straps
   and M6, each 0.288 um deep. The chip's wires reach them from outside the
   die.
 - The eight macros lie inside the core along the south edge and need no
-  keep-out outside the block. The block has no halo of its own: copies may
-  abut, edge to edge, as long as the bump array below keeps its phase over
-  every copy.
+  keep-out outside the block.
+- The 16 copies are placed in orientation R0 at a pitch of 240 um in x and
+  160 um in y, or at larger multiples of 40 um (see Sixteen copies).
 
 Clocks
 ------
@@ -53,6 +53,19 @@ not from the core_clk pin. The chip tree must therefore treat core_clk as a
 sink with the block's insertion delay, which is at most 350 ps and is given
 for each corner by the timing model and the clock tree report. ``ts_gray``
 has 2.0 ns of a 4 ns ts_clk cycle, and APB and scan 4.5 ns each way of 10 ns.
+
+The clock figures count the 16 register file clock pins (``rclk`` and
+``wclk`` of the eight macros) as core_clk sinks beside the flops, in
+insertion delay and skew at SS and FF. Each such pin must also lie within
+40 ps, half the skew limit, of the mean arrival of the flops behind its own
+regional gate, because the registers that it reads from and writes to sit
+behind the same gate. The trunk branches from the block centre to the five
+regional gates are not matched. In run r08 they run 18.1 to 82.6 um of
+routed wire, and the gate arrivals follow at 0.24 ps/um at SS (0.19 at FF),
+so branch length uses 15.3 ps of the 30 ps window (12.3 ps at FF). The window is held by the tap positions of
+the plan, which bound the longest branch, and by one BUFx12f at the middle
+of each branch, which keeps each wire to about 41 um. The trunk report
+gives these figures for every run.
 
 The apb_clk and ts_clk trees each start with a chain of buffers that
 matches them in shift, where scan_clk drives every tree, to the core
@@ -124,6 +137,34 @@ ports lie on the west edge.
 Sixteen copies
 --------------
 
+The block's IR analysis holds for one phase of the chip's bump array
+(see Power), so every copy must sit at the same offset from it. The outline
+is no multiple of the 40 um bump pitch, so abutted copies cannot keep that
+phase. A copy abutted on the north would start at y = 99.63 um and see the
+two rails' bump rows swapped, and each copy abutted on the east would be
+0.74 um further off.
+
+==========================  =================================================
+Item                        Requirement
+==========================  =================================================
+orientation                 R0 only
+pitch                       240 um in x and 160 um in y between the lower
+                            left corners of neighbouring copies, or any
+                            larger multiple of 40 um
+channels                    40.74 um between copies in x (west pins of one
+                            copy face the east edge of the next) and
+                            60.37 um in y (north pins face the south edge of
+                            the copy above)
+phase                       each copy's lower left die corner on the same
+                            point of the bump array as in Power
+==========================  =================================================
+
+MY is not allowed. It would keep the VDD bump columns on the block's
+columns only for one offset, and the VSS columns, which lie 10 um east of
+them, would then fall 20 um off their place in the block's frame. That is a
+second phase, which the block's IR analysis has not covered. Sixteen copies
+at the minimum pitch take 960 x 640 um as a 4 x 4 array.
+
 - No signal passes between copies, and each copy may take its core_clk from
   its own link. The block assumes nothing about the phase between copies.
 - ts_clk and ``ts_gray`` come from the one chip time base, so stamps of
@@ -153,7 +194,16 @@ flop. The pattern generator must take each chain's length and order from the
 chain report that the flow writes (``scan_chains.txt``). With ``scan_mode``
 at 1 every clock root runs on scan_clk, and ``scan_en`` opens every clock
 gate, including those of the macro ports, so shift also writes the macros.
-``scan_mode`` and ``scan_en`` must be 0 in functional operation.
+``scan_mode`` and ``scan_en`` must be 0 in functional operation, and every
+``scan_in`` must be held low. The functional SDC takes all three at 0 by
+case analysis, so the block's functional timing holds only with them tied
+so by the chip.
+
+The scan flop's D check carries no condition, so shift also times the
+functional D inputs, which shift does not use. The flow's shift hold repair
+therefore buffers some of them. In run r08 it added 2,013 BUFx2 cells
+(146.7 um2, 1.7% of the cell area) that take 0.326 mW on the workload, 0.5%
+of the block's 62.0 mW (``make shift-hold-report``).
 
 Power
 -----
@@ -169,21 +219,29 @@ requirement on the chip's bump plan over every copy:
 Item                        Requirement
 ==========================  =================================================
 pitch                       40 um in x and in y, for each rail
-pad                         16 um square, on M9
+pad                         16 um square, on the kit's bump layer (Pad)
+                            above M9
 VDD bump centres            (20 + 40i, 20 + 40j) um from the block's lower
                             left die corner
 VSS bump centres            (30 + 40i, 40j) um from the same corner
-feed                        every bump whose pad overlaps the die feeds the
-                            M9 straps of its rail under the overlapping part
+feed                        V9 vias from each pad down to the M9 straps of
+                            its own rail, under the part of the pad that
+                            overlaps the die; the other rail's straps pass
+                            under the pad without vias
 ==========================  =================================================
 
-Over the 199.26 x 99.63 um die that is 15 bumps a rail, including the VDD
-row at y = 100 um and the VSS row at y = 0, whose pads reach 8 um into the
-die. A copy placed at another offset from the bump array sees a different
-drop, so the array's phase must be kept for every copy, or the block's IR
-analysis rerun. ``flow/setup.tcl`` holds these numbers once, and
+The two rails' M9 straps alternate every 3 um, so a pad on M9 itself would
+short them. Over the 199.26 x 99.63 um die there are 15 bumps a rail,
+including the VDD row at y = 100 um and the VSS row at y = 0, whose pads
+reach 8 um into the die and rest half on the channel. A copy placed at
+another offset from the bump array sees a different drop, so the array's
+phase must be kept for every copy, or the block's IR analysis rerun.
+``flow/setup.tcl`` holds these numbers and the copy pitch once, and
 ``scripts/bump_sources.tcl`` turns them into the feed points of
-``signoff/bumps.toml``.
+``signoff/bumps.toml`` (one point at each V9 via, every 4 um along a strap)
+and stops on a copy pitch that is no multiple of the bump pitch. With R0
+only and that pitch every copy sees one phase, so the sign-off IR run of
+the block is the only one needed.
 
 The block's static drop is at most 3% per rail, measured from its bump pads,
 with 2.5 mW added for each of the eight macros. The drop above the pads
@@ -201,33 +259,101 @@ worst static drop per rail             from the sign-off IR run, limit 3%
 Timing model
 ------------
 
-The timing model is a Liberty view for SS and one for FF, each written in
-an OpenROAD session of its own from the routed layout with its extraction.
-It is written from an SDC without ``set_driving_cell`` and ``set_load``,
-because the model would otherwise count the clock driver's delay into every
-arc and add its own load on top of the SDC's. Its arcs refer to the
-core_clk, apb_clk and ts_clk pins and include the block's clock insertion.
-The model covers ``func``. The scan ports are timed in ``shift`` by the
-block's SDC. VDD and VSS are supply pins of the model.
+The block has eight Liberty views. For each mode (``func``, ``shift``) and
+corner (SS, FF) there is a late model and an early model:
+
+==========  ==============================  ====================================
+Mode        Late model (``-max``)           Early model (``-min``)
+==========  ==============================  ====================================
+func        ``toyon_tld_ss.lib``,           ``toyon_tld_ss_early.lib``,
+            ``toyon_tld_ff.lib``            ``toyon_tld_ff_early.lib``
+shift       ``toyon_tld_shift_ss.lib``,     ``toyon_tld_shift_ss_early.lib``,
+            ``toyon_tld_shift_ff.lib``      ``toyon_tld_shift_ff_early.lib``
+==========  ==============================  ====================================
+
+Each is written by ``write_timing_model`` in an OpenROAD session of its own
+from the routed layout with its extraction, from the mode's SDC without
+``set_driving_cell`` and ``set_load``. The model would otherwise count the
+clock driver's delay into every arc and add its own load on top of the
+SDC's. ``scripts/views_model.tcl`` then sets every clock-to-output table
+from full timing of the layout, with no load outside the block and with
+8 fF. The late model gets the latest path and the early model the earliest,
+so the chip must read the late model with ``read_liberty -max`` and the
+early one with ``-min``. Hold at every output is then timed from the
+earliest path. Input setup and hold come from the latest and the earliest
+data path. The arcs refer to the clock pins and include the block's clock
+insertion, so the chip's clocks must be propagated. With an ideal clock
+every output arrives early by the insertion.
+
+The shift models time ``scan_in``, ``scan_out`` and the functional ports
+against ``scan_clk``, as ``constraints/shift.sdc`` does. They are written
+with ``scan_en`` free, because OpenSTA stops the rising edge of scan_clk at
+a clock gate whose SE is held at 1, which would leave the 14 core chains
+without arcs. VDD and VSS are supply pins of every model.
 
 The table gives the worst bit of each bus, the larger of its rise and fall
-values, and the clock-to-output delay at the SDC's 4 fF load, read from
-run r07's models. The insertion is the earliest and latest clock arrival
-at the core_clk registers without derates, as the model carries none.
+values, and the clock-to-output delay at the SDC's 4 fF load.
 
 ==========================  ==================  ==================
-Arc (run r07)               SS, ps              FF, ps
+Arc (run r08)               SS, ps              FF, ps
 ==========================  ==================  ==================
-flit_a_data setup / hold    67.0 / 119.5        -15.9 / 105.1
-flit_b_data setup / hold    63.5 / 147.5        -14.3 / 121.0
-rec_a_data clock to output  484.9               274.3
-rec_b_data clock to output  462.9               266.7
-lat_data clock to output    437.8               251.7
-core_clk insertion          220.6 to 293.0      142.6 to 186.2
+flit_a_data setup / hold    29.8 / 126.9        -32.5 / 107.9
+flit_b_data setup / hold    38.8 / 147.5        -23.7 / 112.8
+rec_a_data clock to output  375.4 to 476.2      223.8 to 276.5
+rec_b_data clock to output  378.5 to 461.6      226.3 to 265.9
+lat_data clock to output    375.5 to 447.9      224.9 to 258.7
+core_clk insertion          223.3 to 302.1      144.7 to 195.1
+scan_in setup / hold        -187.2 / 359.8      -114.7 / 215.0
+scan_out clock to output    493.9 to 657.0      299.6 to 415.1
+scan_clk insertion          356.8 to 486.6      227.7 to 280.5
 ==========================  ==================  ==================
 
-The macros have only a typical Liberty, derated by 10%, and every figure that
-depends on a macro path is an estimate.
+A clock-to-output range runs from the earliest bit's early arc to the
+latest bit's late arc. The insertion is the earliest and latest clock
+arrival at the registers and macros without derates, as the models carry
+none. The figures are full timing of r08's layout at the model's
+conditions, which every model arc matched within 0.6 ps.
+
+The macros have only a typical Liberty, and every figure that depends on a
+macro path is an estimate.
+
+What the models cannot give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each item below the view is the netlist with its SPEF
+(``toyon_tld.v`` with ``toyon_tld.spef``), timed flat by the chip, or the
+model with the margin given.
+
+=============================  ===============================================
+Item                           Margin or view
+=============================  ===============================================
+input slew                     setup and hold are single values at zero input
+                               slew. A 50 ps transition at a flit pin adds up
+                               to 17.2 ps to setup at SS (``flit_b_data[511]``)
+                               and relaxes hold by at least 11.9 ps (estimate,
+                               on the tree database of trial t08). The chip
+                               must add 17.2 ps of setup at the flit pins for
+                               a 50 ps transition, or time them flat.
+output load above 8 fF         output arcs are exact at 0 and 8 fF outside
+                               load and linear beyond, so larger loads must be
+                               timed flat.
+output transition              the tables are the driver's own and leave out
+                               the wire, so the slew at the chip's receivers
+                               of the long ``scan_out`` nets is optimistic.
+clock slew                     insertion is one value and does not follow the
+                               slew at the clock pins.
+OCV and uncertainty            the models carry neither, and the chip applies
+                               its own.
+resets                         ``core_rst_n`` and ``apb_rst_n`` are bounded by
+                               ``set_max_delay`` in the block's SDC. Their
+                               model arcs are not checked.
+``scan_en``, ``scan_mode``     the shift model's ``scan_en`` arcs are not
+                               checked, because ``shift.sdc`` gives
+                               ``scan_en`` no input delay, and ``scan_mode``
+                               has no arcs. In shift the functional clock
+                               pins have no arcs, and in func the scan ports
+                               have none.
+=============================  ===============================================
 
 Hand-off views
 --------------
@@ -243,41 +369,43 @@ GDS             the block layout, with the eight macros as empty cells named
                 no layout
 LEF             outline, signal pins, obstructions on M1 to M7, supply pins
                 on M9
-Liberty         the timing model at SS and at FF
+Liberty         the late and early models of both modes at SS and FF
 netlist         the final Verilog netlist with scan and clock tree, with and
                 without supply pins
 SPEF            extracted parasitics (ASAP7 has one RC set for both corners)
 SDC             ``func`` and ``shift`` as written on the routed layout, with
                 every reference resolved
-trunk report    trunk arrival at each of the five regional clock gates and
-                the trees below them, at SS and FF (``make trunk-report``)
+trunk report    trunk arrival at each of the five regional clock gates, the
+                branch lengths, and the trees below them with the 16
+                register file clock pins, at SS and FF (``make
+                trunk-report``)
 ==============  ============================================================
 
 ``make views-check`` holds the views against each other and against the
 layout: the same 31 ports (1,840 bits) with the same directions in the
-netlists, LEF, both Liberty files and SPEF, and their names on the GDS
+netlists, LEF, every Liberty file and SPEF, and their names on the GDS
 labels; every LEF pin inside the outline on its planned edge and layer;
-every SDC object present in the netlist; and every arc of the model within
-5 ps of full timing of the routed layout at its corner. The 5 ps allows for
-the output wire's resistance, which the model leaves out (about 2 ps). The
-check was seen failing on a renamed pin, a moved pin, a shifted arc and a
-fast model with slow delays. In run r07's ``make signoff`` every arc was
-within 2.4 ps (SS) and 2.2 ps (FF) of full timing.
+every SDC object present in the netlist; every data and scan port timed,
+min and max, in each mode; every arc of the eight models within 5 ps of
+full timing of the routed layout in its mode and corner; and each late and
+early pair read by OpenSTA with ``-max`` and ``-min`` around an instance of
+the block, whose port timing must agree with full timing. ``make
+views-check-faults`` shows it failing on a renamed pin, a moved pin, a
+shifted arc, a fast model with slow delays, a missing view, an unreadable
+LEF, an early arc shifted by 10 ps, an early model with the latest paths, a
+shift model replaced by the functional one and a shift reference without
+the chain ends. In run r08's
+``make signoff`` every arc of the eight models was within 0.6 ps (SS) and
+0.3 ps (FF) of full timing, the chip reading agreed within the same, and all
+ten faults were caught.
 
 What the block does not guarantee
 ---------------------------------
 
-- Hold at the chip's side of an output port from the model alone. The
-  model has one clock-to-output arc per bit and edge, the latest path. In
-  run r07 at FF the earliest path of a bit was up to 13.5 ps sooner than
-  its arc (``rec_a_data[206]``), and the earliest ``rec_a_data`` bit left
-  at 223.3 ps against the bus's latest arc of 274.9 ps. Output hold must be
-  timed with the netlist and SPEF, or with that margin.
-- Input slew dependence. The model's setup and hold values are single
-  numbers at zero input slew.
-- OCV and uncertainty. The model carries no derates or uncertainty, and the
-  chip must apply its own.
-- The block's IR figure for any other bump array than the one above.
-- Sign-off of any layout other than run r07's, whose ``make signoff`` from
-  a clean checkout gave SIGNOFF PASS. Release 1.1 hands off r07's views.
-  Release 1.0's came from r06 and differ from them only in dates.
+- Timing of what the models cannot give (see above) without the netlist
+  and SPEF or the stated margin.
+- The block's IR figure for any other bump phase than the one above, so
+  for any orientation but R0 or any pitch that is not a multiple of 40 um.
+- Functional timing with ``scan_in`` not held low.
+- Sign-off of any layout other than run r08's, whose ``make signoff`` from
+  a clean checkout gave SIGNOFF PASS. Release 1.2 hands off r08's views.

@@ -15,6 +15,7 @@ r04    2026-12-23  GDS, sign-off   +6        0         +6        0         0    
 r05    2026-12-23  detailed route  +26 (GR)  0         +15 (GR)  0         --     63,432      8,641 at global route
 r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 r07    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
+r08    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -47,3 +48,13 @@ Records:
   check of our own, and every figure equal to r06's.
   The release run of the sign-off command for release 1.1 is in
   `r07_release.rst <r07_release.rst>`_.
+- `r08 <r08_make_signoff.rst>`_: ``make signoff`` from a clean checkout of
+  commit 25b9363 with the locked limits beside it, carrying the register
+  file check derates and the late and early models of both modes; SIGNOFF
+  PASS with the lock compared, every own check passing but the trunk
+  report's branch table, which passed when run again at commit 03d72bc.
+  Trial t08 (release 1.1's flow at 12 threads, to the finish stage) is
+  described in the same record. The trunk report is
+  `r08_trunk_report.txt <r08_trunk_report.txt>`_ and the release run of the
+  sign-off command for release 1.2 is in `r08_release.rst
+  <r08_release.rst>`_.

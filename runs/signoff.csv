@@ -5,16 +5,16 @@ toyon_tld,bench_latency_cycles,12
 toyon_tld,bench_latency_drops,0
 toyon_tld,bench_occupancy_end_ns,11947
 toyon_tld,bench_occupancy_start_ns,8183
-toyon_tld,cell_area_um2,8549.61
+toyon_tld,cell_area_um2,8541.36
 toyon_tld,core_area_um2,18168
 toyon_tld,die_area_um2,19852.3
 toyon_tld,excepted_endpoints,324
 toyon_tld,exceptions,18
-toyon_tld,hold_slack_ns,0.005312
+toyon_tld,hold_slack_ns,0.004301
 toyon_tld,max_delays_ns,10.9412
 toyon_tld,period_ns,0.941176
-toyon_tld,power_mw,61.9672
-toyon_tld,setup_slack_ns,0.037079
+toyon_tld,power_mw,61.9533
+toyon_tld,setup_slack_ns,0.010557
 toyon_tld,synth_cells,48678
 toyon_tld,timed_endpoints,43876
-toyon_tld,wire_length_um,401940
+toyon_tld,wire_length_um,401369

@@ -10,73 +10,109 @@ a response in the other direction gives a latency result on a 128-bit port.
 It is one flat block, `toyon_tld`, in ASAP7 at 1.0625 GHz with eight
 128 x 64 two-port SRAMs and a regionally gated clock trunk.
 
-![routed layout](runs/eco.png)
+![routed layout](runs/layout.png)
 
-Cells of the streamed design by unit (run r07): direction A in blues (dark:
-flit unpack, light: record formatter), direction B in greens, tag tracker
-red, latency output orange, control purple, clock and repair buffers grey,
-macros dark grey.
+Routed layout of run r08 drawn from the streamed GDS by `make layout-picture`:
+the M8 (blue) and M9 (red) supply mesh over the signal wiring of M2 to M7
+in light tints, the eight register file macros as hatched outlines in
+pairs along the south edge with the channels between them, and the M5
+(orange) and M7 (purple) pin field along the north edge.
+`runs/layout_north.png` shows 10 um of that edge at its centre.
+`runs/eco.png` is a placement plot of the same database, drawn from the
+cell boxes by unit: direction A in blues, direction B in greens, tag
+tracker red, latency output orange, control purple, clock and repair
+buffers grey, macros dark grey.
 
-**Status: signed off in run r07.** Run r07, `make signoff` in one
-uninterrupted command from a clean checkout of commit 8619cee, gave SIGNOFF
-PASS in both modes at SS and FF, with every check of our own and the views
-check passing (`runs/r07_make_signoff.rst`). `signoff/pending` is empty.
-The RTL is frozen at commit 95d1f09; a later RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+**Status: signed off in run r08, with one own check rerun.** Run r08,
+`make signoff` in one uninterrupted command from a clean checkout of commit
+25b9363 with the locked limits beside it, gave SIGNOFF PASS in both modes
+at SS and FF, and every check of our own and the views check passed except
+the branch table of the trunk report, which measured no routed length for
+two of the five trunk branches on the ECO round's wires, so make exited
+nonzero. The report was fixed in commit 03d72bc and `make trunk-report
+trunk-report-fault` ran again on r08's build at that commit and passed
+(`runs/r08_make_signoff.rst`). No `make signoff` has yet run from a clean
+checkout of a commit with that fix. `signoff/pending` is empty. The RTL is
+frozen at commit 95d1f09; a later RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 
-Release: 1.1, tag `v1.1`, with the figures and databases of run r07. The
-sign-off command's release run on r07's build gave SIGNOFF PASS
-(`runs/r07_release.rst`). Release 1.0 (tag `v1.0`) carried run r06, whose
-figures r07 repeats exactly.
+Release: 1.2, tag `v1.2`, with the figures and databases of run r08. The
+sign-off command's release run on r08's build gave SIGNOFF PASS, PASSREL
+passed (`runs/r08_release.rst`). The two counts differ by one check:
+`record`, which compares `runs/signoff.csv` with the run's figures, is not
+applicable in `make signoff`, which writes that file, and passes in the
+release run, so r08 gave 28 passed and its release run PASSREL. Both compared the lock and passed it. Releases 1.0 and 1.1
+carried runs r06 and r07, whose clones had no lock beside them, so their
+counts (27 in `make signoff`, 28 in the release run) list lock as not
+applicable.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r07, bench workload |
-| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | r07, bench workload |
-| Latency results dropped at 74% occupancy | 0 | 0 | r07, bench workload |
-| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,678 after synthesis, 62,162 streamed | r07 |
-| Starting utilization | 53% | 53% | r07 |
-| Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r07 |
-| Setup slack at SS, routed, extracted, func | at least 0 | +37.1 ps | r07 |
-| Hold slack at FF, func | at least 0 | +14.3 ps | r07 |
-| Hold slack in shift, SS / FF | at least 0 | +5.3 / +7.5 ps | r07 |
-| core_clk insertion delay at SS | at most 350 ps | 314.7 ps | r07, trunk report on eco.odb |
-| core_clk skew at the registers, SS / FF | at most 80 ps | 62.4 / 33.3 ps | r07, trunk report on eco.odb |
-| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 18.1 / 14.8 ps | r07, trunk report on eco.odb |
-| Core flops behind a regional gate | at least 85% | 87.9% of 10,235 | r07 |
-| SLVT share of cells | at most 28% | 15.7% | r07, streamed database |
-| Static IR drop per rail, 2.5 mW per macro | at most 3% | 1.39% VSS, 1.31% VDD (8.7 mV) | r07 |
-| Slew | at most 0.32 ns | 0.2951 ns | r07 |
-| DRC and LVS | clean | pass | r07 |
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS | r07 |
+| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r08, bench workload |
+| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | r08, bench workload |
+| Latency results dropped at 74% occupancy | 0 | 0 | r08, bench workload |
+| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,678 after synthesis, 62,052 streamed | r08 |
+| Starting utilization | 53% | 53% | r08 |
+| Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r08 |
+| Setup slack at SS, routed, extracted, func | at least 0 | +10.6 ps (macro paths within it: estimate) | r08 |
+| Hold slack at FF, func | at least 0 | +12.0 ps, at a cache macro input (estimate) | r08 |
+| Hold slack at SS, func | at least 0 | +21.8 ps, at a cache macro input (estimate) | r08 |
+| Hold slack in shift, SS / FF | at least 0 | +4.3 / +12.0 ps (FF at a cache macro input: estimate) | r08 |
+| core_clk insertion delay at SS | at most 350 ps | 324.8 ps | r08, trunk report on eco.odb |
+| core_clk skew at the registers and register file clock pins, SS / FF | at most 80 ps | 69.4 / 38.3 ps | r08, trunk report on eco.odb |
+| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 16.3 / 13.2 ps | r08, trunk report on eco.odb |
+| Core flops behind a regional gate | at least 85% | 87.9% of 10,235 | r08 |
+| SLVT share of cells | at most 28% | 15.7% | r08, streamed database |
+| Static IR drop per rail, 2.5 mW per macro | at most 3% | 1.60% VDD (10.1 mV), 1.35% VSS (estimate) | r08 |
+| Power at SS on the workload | none | 62.0 mW, 27.4 mW of it in the macros (estimate) | r08 |
+| Slew | at most 0.32 ns | 0.2946 ns | r08 |
+| DRC and LVS | clean | pass | r08 |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | r08 |
 
-Every figure in the table comes from run r07 at commit 8619cee, with the
-frozen RTL of commit 95d1f09. The block is flat, so its sign-off timing is
-its flat timing. Power (62.0 mW at SS on the workload, 27.4 mW of it in the
-macros) and IR drop rest on the SRAM's typical-only Liberty and are
-estimates. The clock figures come from the trunk report on the streamed
-database with its own extraction; r07's report is line for line the
-excerpt kept from r06 (`runs/r06_trunk_report.rst`).
+Every figure in the table comes from run r08 at commit 25b9363, with the
+frozen RTL of commit 95d1f09; the trunk report figures were read again with
+the fixed report of commit 03d72bc on the same database (see Open items).
+The block is flat, so its sign-off timing is its flat timing. A figure
+marked estimate rests on the register file's typical-only Liberty: a path
+through a macro, the macros' power, or their current in the IR analysis.
+The macro checks carry the derates of the plan (Memories). The clock
+figures come from the trunk report on the streamed database with its own
+extraction, `runs/r08_trunk_report.txt` as written.
 
 Checks of our own that stand beside the sign-off command, each shown
 failing on planted faults: the four-state reset check (Icarus on the
 synthesized netlist with cell models from the kit's Liberty), the scan shift
 simulation through all 16 chains, the SLVT share, the clock report and the
-trunk arrival report, the floorplan and scan target check, and the bump
-feed check (`make own-faults floorplan-check-faults clock-report-fault
-trunk-report-fault bumps-check-fault`). All passed in run r07, the scan
-shift check through 16 chains and 10,351 flops.
+trunk arrival report (with the register file clock pins and the branch
+lengths), the floorplan and scan target check, the bump feed check, the
+views check and the layout picture (`make own-faults
+floorplan-check-faults clock-report-fault trunk-report-fault
+bumps-check-fault views-check-faults layout-picture-fault`). All passed in
+run r08 except the trunk report's branch table, which passed when run again
+at commit 03d72bc; the scan shift check ran through 16 chains and 10,351
+flops.
 
 Open items, none of which fails a limit:
 
-- Shift hold at SS is +5.3 ps; it lost 16 ps from global route to sign-off.
+- Run r08's one-command `make signoff` failed one own check, the trunk
+  report's branch table (see Status). A clean `make signoff` of a commit
+  with the fix has not run.
+- Setup at SS is +10.6 ps, 26.5 ps less than r07's, on the flit unpack's
+  `beat_valid` to `pass_header` paths of direction A.
+- Shift hold at SS is +4.3 ps (`control_rst` to the core reset
+  synchronizer).
 - The apb_clk and ts_clk balance chains leave residuals of about 45 ps at
   each corner.
 - Six mutants stay alive, with the reasons in `runs/r04_tests.rst`.
 - The SRAM has only a typical Liberty, so macro paths, power and IR drop
-  are estimates.
+  are estimates, and its checks carry derates taken from the kit's flops.
+- The drop of the worst IR point from r04 (11.4 mV) to r06 (8.73 mV) is
+  only partly explained, because r04's reports were not kept
+  (`runs/r08_make_signoff.rst`).
+- The views' input setup and hold do not follow input slew; the chip must
+  add the margins listed in the integration notes.
 
 ## Layout of the repository
 
@@ -95,18 +131,21 @@ Open items, none of which fails a limit:
 
 `make views` builds, from the streamed database `build/flow/eco.odb` and its
 stream, the set for the chip team under `build/views/`: GDS, a LEF abstract
-(supply pins on M9), Liberty timing models at SS and FF, the netlist with
-and without supply pins, SPEF, and the `func` and `shift` SDC as written on
-the routed layout. `make views-check` holds them against each other (ports,
-directions and widths in netlist, LEF, Liberty, SPEF and GDS labels; each
-LEF pin on its planned edge and layer; every model arc within 5 ps of full
-timing of the routed layout at each corner), and `make views-check-faults`
-shows it failing on a renamed pin, a moved pin, a shifted arc, slow delays
-in the fast model, a missing view and an unreadable LEF. In run r07's
-`make signoff` the check passed on its streamed database, every arc within
-2.4 ps (SS) and 2.2 ps (FF) of full timing, and caught all 6 faults. The
-trunk arrival report is `make trunk-report`; its excerpt is
-`runs/r06_trunk_report.rst`, which r07's report repeats line for line.
+(supply pins on M9), eight Liberty timing models (late and early, for
+`func` and `shift`, at SS and FF), the netlist with and without supply
+pins, SPEF, and the `func` and `shift` SDC as written on the routed layout.
+The chip reads each late model with `read_liberty -max` and its early model
+with `-min`; what the models cannot give, and the margin for it, is listed
+in the integration notes. `make views-check` holds the views against each
+other (ports, directions and widths in netlist, LEF, Liberty, SPEF and GDS
+labels; each LEF pin on its planned edge and layer), every arc of the
+eight models, min and max, within 5 ps of full timing of the routed layout
+in its mode and corner, and each pair as OpenSTA reads it around an
+instance of the block. `make views-check-faults` shows it failing on ten
+planted faults, among them an early arc shifted by 10 ps. In run r08's `make signoff` every arc was within 0.6 ps (SS) and 0.3 ps
+(FF) of full timing, and all ten faults were caught. The
+trunk arrival report is `make trunk-report`; run r08's report is
+`runs/r08_trunk_report.txt` as written, from the rerun at commit 03d72bc.
 
 ## Building and testing
 
@@ -126,10 +165,10 @@ uses and runs with an empty HOME.
 whole sign-off, which records its figures in `runs/signoff.csv`, and beside
 it every check of our own with its planted faults and the hand-off views
 with their check. An ECO round that stops on DRT-1231 is run again by make
-with the named cell's nets cleared. Run r07 took 3 h 13 min at 8 threads:
-2 h 34 min to GDS (80 min of it in detailed routing, 50 min in the ECO
-round with its second attempt) and 39 min for the sign-off command, the
-checks and the views.
+with the named cell's nets cleared. Run r08 took 3 h 6 min at 8 threads:
+2 h 16 min to GDS (82 min of it in detailed routing, 26 min in the ECO
+round, which routed clean at its first attempt) and 50 min for the sign-off
+command, the checks, the views and the layout picture.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
