@@ -9,12 +9,12 @@ to the architecture, each with the case that forced it. R12 to R14 are rules
 that our Murphi message model found missing from the interface
 specification as first written, and all three are now part of it. R15 was a
 limit of our own four-state reset check, now fixed. R16 and R17 come from the review
-of the power grid that replaced the grid of run r03. R18 to R24 come from a
-read of release 1.1 as the chip team receives it. Their figures come from
+of the power grid that replaced the grid of run r03. Their figures come from
 a resistive model of the floorplan database's grid with the kit's
 resistances, the bump feed points of ``signoff/bumps.toml`` and uniform cell
-current, and are estimates until sign-off measures the drop. No target was
-relaxed.
+current, and are estimates until sign-off measures the drop. R18 to R24
+come from a read of release 1.1 as the chip team receives it. No target
+was relaxed.
 
 High means a wrong record, result or count with nothing to show it, or a
 missed target. Medium means a fault that the testbench or a run would show.

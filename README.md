@@ -37,11 +37,11 @@ frozen at commit 95d1f09; a later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
 Release: 1.2, tag `v1.2`, with the figures and databases of run r08. The
-sign-off command's release run on r08's build gave SIGNOFF PASS, PASSREL
+sign-off command's release run on r08's build gave SIGNOFF PASS, 29
 passed (`runs/r08_release.rst`). The two counts differ by one check:
 `record`, which compares `runs/signoff.csv` with the run's figures, is not
 applicable in `make signoff`, which writes that file, and passes in the
-release run, so r08 gave 28 passed and its release run PASSREL. Both compared the lock and passed it. Releases 1.0 and 1.1
+release run, so r08 gave 28 passed and its release run 29. Both compared the lock and passed it. Releases 1.0 and 1.1
 carried runs r06 and r07, whose clones had no lock beside them, so their
 counts (27 in `make signoff`, 28 in the release run) list lock as not
 applicable.
