@@ -63,3 +63,35 @@ trunk-report-fault: $(TRUNK_ODB) $(TRUNK_SPEF)
 	! $(MAKE) --no-print-directory trunk-report TRUNK_SPEF=$(TRUNK_FAULTS)/no_trunk.spef \
 	  TRUNK_REPORT=$(TRUNK_FAULTS)/no_trunk.txt > $(TRUNK_FAULTS)/no_trunk_report.log 2>&1
 	grep '^FAIL parasitics' $(TRUNK_FAULTS)/no_trunk.txt
+
+# CLOCK EDGE REPORT
+# Worst slack and register clock arrivals in both modes at both corners as
+# the edge into the clock ports' driving cell slows from 0 to 120 ps, for
+# the chip's clock slew margin. Four sessions of one thread side by side.
+EDGE_ODB    ?= $(FLOW_BUILD)/eco.odb
+EDGE_SPEF   ?= $(FLOW_BUILD)/eco.spef
+EDGE_REPORT ?= $(abspath $(BUILD)/reports/clock_edge.txt)
+EDGE_PART    = $(basename $(EDGE_REPORT))_$${mode}_$$corner
+
+.PHONY: clock-edge-report
+clock-edge-report: $(EDGE_ODB) $(EDGE_SPEF)
+	@mkdir -p $(dir $(EDGE_REPORT))
+	@rm -f $(EDGE_REPORT); status=0; jobs=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    rm -f $(EDGE_PART).txt; \
+	    $(call FLOW_RUN,scripts/report_clock_edge.tcl) NUM_CORES=1 CORNERS=$$corner \
+	      RUN_LOG_NAME_STEM=report_clock_edge_$${mode}_$$corner EDGE_ODB=$(EDGE_ODB) EDGE_SPEF=$(EDGE_SPEF) \
+	      EDGE_SDC=$(abspath constraints)/$$mode.sdc EDGE_OUT=$(EDGE_PART).txt > $(EDGE_PART).log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ -s $(EDGE_PART).txt ]; then cat $(EDGE_PART).txt >> $(EDGE_REPORT); \
+	    else echo "FAIL $$mode $$corner: no report (see $(EDGE_PART).log)" >> $(EDGE_REPORT); status=1; fi; \
+	  done; \
+	done; \
+	cat $(EDGE_REPORT); \
+	exit $$status
