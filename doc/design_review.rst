@@ -239,7 +239,7 @@ Murphi run of ``make model``.
        for all 16 (``flow/setup.tcl``, integration notes). The bump is a pad
        on the Pad layer, joined by V9 to its own rail's M9 straps only.
      - ``scripts/bump_sources.tcl`` stops on a pitch that is no multiple of
-       the bump pitch; sign-off IR drop of run r08 for the one phase
+       the bump pitch; sign-off IR drop of run r09 for the one phase
    * - R19
      - The chip times its 256 scan chains and its hold at ``rec_*`` and
        ``lat_*`` from the block's models. Both were written from the
@@ -254,7 +254,7 @@ Murphi run of ``make model``.
        data path. What the models cannot give is listed in the integration
        notes with its margin and the netlist with SPEF as the view.
      - ``make views-check``: every arc of the eight models, min and max,
-       within 5 ps of full timing in run r08; the fault of an early arc
+       within 5 ps of full timing in run r09; the fault of an early arc
        shifted by 10 ps is caught
    * - R20
      - The 16 ``rclk`` and ``wclk`` pins of the macros hang on their own
@@ -269,7 +269,7 @@ Murphi run of ``make model``.
        table of the trunk report gives each branch's length and the part
        of the window that length takes. The trunk report of the run of
        record is committed as written.
-     - ``make trunk-report`` and ``clock-report-final`` of run r08; fault
+     - ``make trunk-report`` and ``clock-report-final`` of run r09; fault
        of a read port gate swapped for ICGx1 (``FAIL register_files_slow``
        and ``_fast``)
    * - R21
@@ -283,16 +283,16 @@ Murphi run of ``make model``.
        (plan, Memories), by ``set_timing_derate -cell_check`` in both mode
        SDCs. Macro-dependent figures are marked as estimates in the
        README's table.
-     - sign-off slack of run r08 in both modes at SS and FF
+     - sign-off slack of run r09 in both modes at SS and FF
    * - R22
      - Every recorded verdict of r06 and r07 listed lock as not applicable,
        because their clones had no lock beside them, and the release record
        of r07 left that line out.
      - low
-     - The run of record and the release run of 1.2 ran in checkouts where
+     - The run of record and the release run of 1.2.1 ran in checkouts where
        the sign-off command compares the lock, and their records show every
        N/A line with its reason.
-     - ``runs/r08_make_signoff.rst``, ``runs/r08_release.rst``
+     - ``runs/r09_make_signoff.rst``, ``runs/r09_release.rst``
    * - R23
      - The README called ``runs/eco.png``, a plot of cell boxes by unit,
        the routed layout.
@@ -310,7 +310,7 @@ Murphi run of ``make model``.
      - low
      - The integration notes require ``scan_in`` low outside test and give
        the count, area and power of the shift hold buffers.
-     - ``scripts/report_shift_hold.tcl`` on run r08's database and power
+     - ``scripts/report_shift_hold.tcl`` on run r09's database and power
        table
 
 The testbench runs and the four-state check are part of ``make ci``. The

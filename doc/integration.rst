@@ -60,7 +60,7 @@ insertion delay and skew at SS and FF. Each such pin must also lie within
 40 ps, half the skew limit, of the mean arrival of the flops behind its own
 regional gate, because the registers that it reads from and writes to sit
 behind the same gate. The trunk branches from the block centre to the five
-regional gates are not matched. In run r08 they run 18.1 to 82.6 um of
+regional gates are not matched. In run r09 they run 18.1 to 82.6 um of
 routed wire, and the gate arrivals follow at 0.24 ps/um at SS (0.19 at FF),
 so branch length uses 15.3 ps of the 30 ps window (12.3 ps at FF). The window is held by the tap positions of
 the plan, which bound the longest branch, and by one BUFx12f at the middle
@@ -201,7 +201,7 @@ so by the chip.
 
 The scan flop's D check carries no condition, so shift also times the
 functional D inputs, which shift does not use. The flow's shift hold repair
-therefore buffers some of them. In run r08 it added 2,013 BUFx2 cells
+therefore buffers some of them. In run r09 it added 2,013 BUFx2 cells
 (146.7 um2, 1.7% of the cell area) that take 0.326 mW on the workload, 0.5%
 of the block's 62.0 mW (``make shift-hold-report``).
 
@@ -295,7 +295,7 @@ The table gives the worst bit of each bus, the larger of its rise and fall
 values, and the clock-to-output delay at the SDC's 4 fF load.
 
 ==========================  ==================  ==================
-Arc (run r08)               SS, ps              FF, ps
+Arc (run r09)               SS, ps              FF, ps
 ==========================  ==================  ==================
 flit_a_data setup / hold    29.8 / 126.9        -32.5 / 107.9
 flit_b_data setup / hold    38.8 / 147.5        -23.7 / 112.8
@@ -311,7 +311,7 @@ scan_clk insertion          356.8 to 486.6      227.7 to 280.5
 A clock-to-output range runs from the earliest bit's early arc to the
 latest bit's late arc. The insertion is the earliest and latest clock
 arrival at the registers and macros without derates, as the models carry
-none. The figures are full timing of r08's layout at the model's
+none. The figures are full timing of r09's layout at the model's
 conditions, which every model arc matched within 0.6 ps.
 
 The macros have only a typical Liberty, and every figure that depends on a
@@ -341,7 +341,14 @@ output transition              the tables are the driver's own and leave out
                                the wire, so the slew at the chip's receivers
                                of the long ``scan_out`` nets is optimistic.
 clock slew                     insertion is one value and does not follow the
-                               slew at the clock pins.
+                               slew at the clock pins. With the edge into the
+                               clock ports' driver slowed from 0 to 120 ps,
+                               the clock pin arrivals rise by up to 1.5 ps
+                               and the worst internal slacks move by at most
+                               0.12 ps in both modes at both corners (``make
+                               clock-edge-report`` on run r09's database), so
+                               the chip must add 1.5 ps to the insertion for
+                               a clock edge of up to 120 ps.
 OCV and uncertainty            the models carry neither, and the chip applies
                                its own.
 resets                         ``core_rst_n`` and ``apb_rst_n`` are bounded by
@@ -394,7 +401,7 @@ views-check-faults`` shows it failing on a renamed pin, a moved pin, a
 shifted arc, a fast model with slow delays, a missing view, an unreadable
 LEF, an early arc shifted by 10 ps, an early model with the latest paths, a
 shift model replaced by the functional one and a shift reference without
-the chain ends. In run r08's
+the chain ends. In run r09's
 ``make signoff`` every arc of the eight models was within 0.6 ps (SS) and
 0.3 ps (FF) of full timing, the chip reading agreed within the same, and all
 ten faults were caught.
@@ -407,5 +414,11 @@ What the block does not guarantee
 - The block's IR figure for any other bump phase than the one above, so
   for any orientation but R0 or any pitch that is not a multiple of 40 um.
 - Functional timing with ``scan_in`` not held low.
-- Sign-off of any layout other than run r08's, whose ``make signoff`` from
-  a clean checkout gave SIGNOFF PASS. Release 1.2 hands off r08's views.
+- Hold inside the block as the chip's flat timing of 16 copies reads it.
+  The block alone keeps +4.3 ps in shift at SS and +12.0 ps in func at FF
+  (run r09), and a slower clock edge at the pins does not change either
+  (``make clock-edge-report``). Flat timing of several copies has not been
+  run, so the chip must time shift hold flat from the netlist and SPEF.
+- Sign-off of any layout other than run r09's, whose ``make signoff`` from
+  a clean checkout gave SIGNOFF PASS with every check of our own. Release
+  1.2.1 hands off r09's views, which equal r08's.

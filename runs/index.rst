@@ -16,6 +16,7 @@ r05    2026-12-23  detailed route  +26 (GR)  0         +15 (GR)  0         --   
 r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 r07    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 r08    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
+r09    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -58,3 +59,10 @@ Records:
   `r08_trunk_report.txt <r08_trunk_report.txt>`_ and the release run of the
   sign-off command for release 1.2 is in `r08_release.rst
   <r08_release.rst>`_.
+- `r09 <r09_make_signoff.rst>`_: ``make signoff`` from a clean checkout of
+  commit ca70655 (release 1.2) with the locked limits beside it; SIGNOFF
+  PASS with the lock compared and every check of our own passing, make
+  exit 0. Every stage database equals r08's byte for byte. The trunk
+  report is `r09_trunk_report.txt <r09_trunk_report.txt>`_ and the release
+  run of the sign-off command for release 1.2.1 is in `r09_release.rst
+  <r09_release.rst>`_.

@@ -12,7 +12,7 @@ It is one flat block, `toyon_tld`, in ASAP7 at 1.0625 GHz with eight
 
 ![routed layout](runs/layout.png)
 
-Routed layout of run r08 drawn from the streamed GDS by `make layout-picture`:
+Routed layout of run r09 drawn from the streamed GDS by `make layout-picture`:
 the M8 (blue) and M9 (red) supply mesh over the signal wiring of M2 to M7
 in light tints, the eight register file macros as hatched outlines in
 pairs along the south edge with the channels between them, and the M5
@@ -23,63 +23,61 @@ cell boxes by unit: direction A in blues, direction B in greens, tag
 tracker red, latency output orange, control purple, clock and repair
 buffers grey, macros dark grey.
 
-**Status: signed off in run r08, with one own check rerun.** Run r08,
-`make signoff` in one uninterrupted command from a clean checkout of commit
-25b9363 with the locked limits beside it, gave SIGNOFF PASS in both modes
-at SS and FF, and every check of our own and the views check passed except
-the branch table of the trunk report, which measured no routed length for
-two of the five trunk branches on the ECO round's wires, so make exited
-nonzero. The report was fixed in commit 03d72bc and `make trunk-report
-trunk-report-fault` ran again on r08's build at that commit and passed
-(`runs/r08_make_signoff.rst`). No `make signoff` has yet run from a clean
-checkout of a commit with that fix. `signoff/pending` is empty. The RTL is
-frozen at commit 95d1f09; a later RTL change needs a reason from a report,
-a review or a failing test, written in its commit.
+**Status: signed off in run r09.** Run r09, `make signoff` in one
+uninterrupted command from a clean checkout of commit ca70655 with the
+locked limits beside it, gave SIGNOFF PASS in both modes at SS and FF, and
+every check of our own, the views check and every planted fault passed;
+make exited 0 (`runs/r09_make_signoff.rst`). Its databases equal those of
+run r08 byte for byte at every stage, so every figure of r08 stands.
+`signoff/pending` is empty. The RTL is frozen at commit 95d1f09; a later
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
-Release: 1.2, tag `v1.2`, with the figures and databases of run r08. The
-sign-off command's release run on r08's build gave SIGNOFF PASS, 29
-passed (`runs/r08_release.rst`). The two counts differ by one check:
+Release: 1.2.1, tag `v1.2.1`, with the figures and databases of run r09.
+The sign-off command's release run on r09's build gave SIGNOFF PASS, 29
+passed (`runs/r09_release.rst`). The two counts differ by one check:
 `record`, which compares `runs/signoff.csv` with the run's figures, is not
 applicable in `make signoff`, which writes that file, and passes in the
-release run, so r08 gave 28 passed and its release run 29. Both compared the lock and passed it. Releases 1.0 and 1.1
-carried runs r06 and r07, whose clones had no lock beside them, so their
-counts (27 in `make signoff`, 28 in the release run) list lock as not
-applicable.
+release run. Both compared the lock and passed it. Release 1.2 (tag
+`v1.2`) carried run r08, whose trunk report failed its branch table in the
+run and passed only when run again after a fix; 1.2.1 hands off the same
+layout with a run that passed whole. Releases 1.0 and 1.1 carried runs r06
+and r07, whose clones had no lock beside them, so their counts (27 in
+`make signoff`, 28 in the release run) list lock as not applicable.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r08, bench workload |
-| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | r08, bench workload |
-| Latency results dropped at 74% occupancy | 0 | 0 | r08, bench workload |
-| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,678 after synthesis, 62,052 streamed | r08 |
-| Starting utilization | 53% | 53% | r08 |
-| Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r08 |
-| Setup slack at SS, routed, extracted, func | at least 0 | +10.6 ps (macro paths within it: estimate) | r08 |
-| Hold slack at FF, func | at least 0 | +12.0 ps, at a cache macro input (estimate) | r08 |
-| Hold slack at SS, func | at least 0 | +21.8 ps, at a cache macro input (estimate) | r08 |
-| Hold slack in shift, SS / FF | at least 0 | +4.3 / +12.0 ps (FF at a cache macro input: estimate) | r08 |
-| core_clk insertion delay at SS | at most 350 ps | 324.8 ps | r08, trunk report on eco.odb |
-| core_clk skew at the registers and register file clock pins, SS / FF | at most 80 ps | 69.4 / 38.3 ps | r08, trunk report on eco.odb |
-| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 16.3 / 13.2 ps | r08, trunk report on eco.odb |
-| Core flops behind a regional gate | at least 85% | 87.9% of 10,235 | r08 |
-| SLVT share of cells | at most 28% | 15.7% | r08, streamed database |
-| Static IR drop per rail, 2.5 mW per macro | at most 3% | 1.60% VDD (10.1 mV), 1.35% VSS (estimate) | r08 |
-| Power at SS on the workload | none | 62.0 mW, 27.4 mW of it in the macros (estimate) | r08 |
-| Slew | at most 0.32 ns | 0.2946 ns | r08 |
-| DRC and LVS | clean | pass | r08 |
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | r08 |
+| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r09, bench workload |
+| Latency, last beat to last record, no bank contention | at most 14 cycles | 12 | r09, bench workload |
+| Latency results dropped at 74% occupancy | 0 | 0 | r09, bench workload |
+| Cells (planned about 50,000, D = 4) | at most 100,000 | 48,678 after synthesis, 62,052 streamed | r09 |
+| Starting utilization | 53% | 53% | r09 |
+| Outline, 2:1, long edge north | at most 20,000 um2 | 199.26 x 99.63 um, 19,852 um2 | r09 |
+| Setup slack at SS, routed, extracted, func | at least 0 | +10.6 ps (macro paths within it: estimate) | r09 |
+| Hold slack at FF, func | at least 0 | +12.0 ps, at a cache macro input (estimate) | r09 |
+| Hold slack at SS, func | at least 0 | +21.8 ps, at a cache macro input (estimate) | r09 |
+| Hold slack in shift, SS / FF | at least 0 | +4.3 / +12.0 ps (FF at a cache macro input: estimate) | r09 |
+| core_clk insertion delay at SS | at most 350 ps | 324.8 ps | r09, trunk report on eco.odb |
+| core_clk skew at the registers and register file clock pins, SS / FF | at most 80 ps | 69.4 / 38.3 ps | r09, trunk report on eco.odb |
+| Trunk arrival window at the five gates, SS / FF | at most 30 ps | 16.3 / 13.2 ps | r09, trunk report on eco.odb |
+| Core flops behind a regional gate | at least 85% | 87.9% of 10,235 | r09 |
+| SLVT share of cells | at most 28% | 15.7% | r09, streamed database |
+| Static IR drop per rail, 2.5 mW per macro | at most 3% | 1.60% VDD (10.1 mV), 1.35% VSS (estimate) | r09 |
+| Power at SS on the workload | none | 62.0 mW, 27.4 mW of it in the macros (estimate) | r09 |
+| Slew | at most 0.32 ns | 0.2946 ns | r09 |
+| DRC and LVS | clean | pass | r09 |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | r09 |
 
-Every figure in the table comes from run r08 at commit 25b9363, with the
-frozen RTL of commit 95d1f09; the trunk report figures were read again with
-the fixed report of commit 03d72bc on the same database (see Open items).
-The block is flat, so its sign-off timing is its flat timing. A figure
-marked estimate rests on the register file's typical-only Liberty: a path
-through a macro, the macros' power, or their current in the IR analysis.
-The macro checks carry the derates of the plan (Memories). The clock
-figures come from the trunk report on the streamed database with its own
-extraction, `runs/r08_trunk_report.txt` as written.
+Every figure in the table comes from run r09 at commit ca70655, with the
+frozen RTL of commit 95d1f09, and equals run r08's. The block is flat, so
+its sign-off timing is its flat timing. A figure marked estimate rests on
+the register file's typical-only Liberty: a path through a macro, the
+macros' power, or their current in the IR analysis. The macro checks carry
+the derates of the plan (Memories). The clock figures come from the trunk
+report on the streamed database with its own extraction,
+`runs/r09_trunk_report.txt` as written.
 
 Checks of our own that stand beside the sign-off command, each shown
 failing on planted faults: the four-state reset check (Icarus on the
@@ -90,19 +88,18 @@ lengths), the floorplan and scan target check, the bump feed check, the
 views check and the layout picture (`make own-faults
 floorplan-check-faults clock-report-fault trunk-report-fault
 bumps-check-fault views-check-faults layout-picture-fault`). All passed in
-run r08 except the trunk report's branch table, which passed when run again
-at commit 03d72bc; the scan shift check ran through 16 chains and 10,351
-flops.
+run r09; the scan shift check ran through 16 chains and 10,351 flops.
+`make shift-hold-report` and `make clock-edge-report` give the shift hold
+buffers and the block's response to a slower clock edge at its pins (see
+the integration notes).
 
 Open items, none of which fails a limit:
 
-- Run r08's one-command `make signoff` failed one own check, the trunk
-  report's branch table (see Status). A clean `make signoff` of a commit
-  with the fix has not run.
 - Setup at SS is +10.6 ps, 26.5 ps less than r07's, on the flit unpack's
   `beat_valid` to `pass_header` paths of direction A.
 - Shift hold at SS is +4.3 ps (`control_rst` to the core reset
-  synchronizer).
+  synchronizer). It does not move with the clock edge at the pins, but no
+  flat timing of several copies at a chip level has been run.
 - The apb_clk and ts_clk balance chains leave residuals of about 45 ps at
   each corner.
 - Six mutants stay alive, with the reasons in `runs/r04_tests.rst`.
@@ -142,10 +139,10 @@ labels; each LEF pin on its planned edge and layer), every arc of the
 eight models, min and max, within 5 ps of full timing of the routed layout
 in its mode and corner, and each pair as OpenSTA reads it around an
 instance of the block. `make views-check-faults` shows it failing on ten
-planted faults, among them an early arc shifted by 10 ps. In run r08's `make signoff` every arc was within 0.6 ps (SS) and 0.3 ps
-(FF) of full timing, and all ten faults were caught. The
-trunk arrival report is `make trunk-report`; run r08's report is
-`runs/r08_trunk_report.txt` as written, from the rerun at commit 03d72bc.
+planted faults, among them an early arc shifted by 10 ps. In run r09's
+`make signoff` every arc was within 0.6 ps (SS) and 0.3 ps (FF) of full
+timing, and all ten faults were caught. The trunk arrival report is `make
+trunk-report`; run r09's report is `runs/r09_trunk_report.txt` as written.
 
 ## Building and testing
 
@@ -165,10 +162,11 @@ uses and runs with an empty HOME.
 whole sign-off, which records its figures in `runs/signoff.csv`, and beside
 it every check of our own with its planted faults and the hand-off views
 with their check. An ECO round that stops on DRT-1231 is run again by make
-with the named cell's nets cleared. Run r08 took 3 h 6 min at 8 threads:
-2 h 16 min to GDS (82 min of it in detailed routing, 26 min in the ECO
-round, which routed clean at its first attempt) and 50 min for the sign-off
-command, the checks, the views and the layout picture.
+with the named cell's nets cleared. Run r09 took 3 h 16 min at 8 threads:
+2 h 29 min to GDS (89 min of it in detailed routing, beside a CI run for
+half an hour, and 26 min in the ECO round, which routed clean at its first
+attempt) and 47 min for the sign-off command, the checks, the views and the
+layout picture. Run r08 of the same flow took 3 h 6 min alone.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
