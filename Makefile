@@ -14,7 +14,8 @@ help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, placement, early sign-off"
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make synth | floorplan | place | route | final   physical flow stages"
-	@echo "make signoff   flow to GDS, sign-off and our own checks, from a clean checkout"
+	@echo "make signoff   flow to GDS, sign-off and our own checks, from a clean checkout, ECO 1 included"
+	@echo "make eco1      ECO 1 on the frozen routed database; eco1-bench, eco1-signoff"
 
 # FUNCTION
 .PHONY: bench
@@ -28,6 +29,7 @@ mutants:
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/own.mk
 include scripts/reports.mk
@@ -42,12 +44,18 @@ early: $(FLOW_BUILD)/placed.odb
 # Every part runs, whatever failed before it, and the count is of what ran.
 # After the placement part the others take the flow's databases as they
 # stand (-o), so that a failed flow is not started again by each of them.
+# The ECO's bench on the patched copy runs beside the others from the
+# start, because it shares no file with them and its build takes minutes.
 CI_PARTS := mutants place place-check early floorplan-check floorplan-check-faults xcheck vt-check scan-shift
 CI_AFTER_FLOW := $(foreach stage,synth floorplan placed,-o $(FLOW_BUILD)/$(stage).odb)
+CI_ECO_LOG := $(BUILD)/ci_eco1_bench.log
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=; \
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory eco1-bench > $(CI_ECO_LOG) 2>&1 & \
+	eco_pid=$$!; \
+	passed=0; failed=0; failures=; \
 	for part in $(CI_PARTS); do \
 	  echo "== ci part $$part"; \
 	  options="$(CI_AFTER_FLOW)"; \
@@ -61,6 +69,17 @@ ci:
 	    echo "FAIL ci part $$part"; \
 	  fi; \
 	done; \
+	echo "== ci part eco1-bench"; \
+	if wait $$eco_pid; then \
+	  passed=$$((passed + 1)); \
+	  grep -E '^(PASS|FAIL|SIGNOFF)' $(CI_ECO_LOG); \
+	  echo "PASS ci part eco1-bench"; \
+	else \
+	  failed=$$((failed + 1)); \
+	  failures="$$failures eco1-bench"; \
+	  cat $(CI_ECO_LOG); \
+	  echo "FAIL ci part eco1-bench"; \
+	fi; \
 	[ $$failed -eq 0 ] || echo "ci: failed parts:$$failures"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -85,19 +104,24 @@ signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl flow/setup.tcl
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command and the checks of our own on
-# the signed-off database; every part runs, and any failure fails the target.
-# The sign-off command runs beside the own checks, which read only the flow's
-# databases, and records its figures in runs/signoff.csv for the commit of
-# the run's results.
+# the signed-off database, then the same for ECO 1; every part runs, and
+# any failure fails the target. The sign-off command runs beside the own
+# checks, which read only the flow's databases, and records its figures in
+# runs/signoff.csv for the commit of the run's results. The ECO stage runs
+# beside them as well, because it reads only the frozen ECO round's
+# database, and a stop of it fails the target.
 OWN_FINAL := OWN_ODB=$(abspath $(BUILD)/flow/eco.odb)
 SIGNOFF_LOG := $(BUILD)/signoff/toyon_tld.log
+ECO1_STAGE_LOG := $(BUILD)/eco1_stage.log
 
 .PHONY: signoff
-signoff: gds
+signoff: gds $(FLOW_BUILD)/eco.spef
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/toyon_tld > $(SIGNOFF_LOG) 2>&1 & \
 	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco1-gds $(ECO1_FLOW)/eco1.spef > $(ECO1_STAGE_LOG) 2>&1 & \
+	eco_pid=$$!; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory vt-check $(OWN_FINAL) || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(OWN_FINAL) || status=1; \
@@ -112,6 +136,13 @@ signoff: gds
 	$(MAKE) --no-print-directory layout-picture layout-picture-fault || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
+	if wait $$eco_pid; then \
+	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	else \
+	  tail -20 $(ECO1_STAGE_LOG); \
+	  echo "FAIL eco1: the ECO stage stopped (see $(ECO1_STAGE_LOG))"; \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # RISK PATHS

@@ -13,8 +13,10 @@ of the power grid that replaced the grid of run r03. Their figures come from
 a resistive model of the floorplan database's grid with the kit's
 resistances, the bump feed points of ``signoff/bumps.toml`` and uniform cell
 current, and are estimates until sign-off measures the drop. R18 to R24
-come from a read of release 1.1 as the chip team receives it. No target
-was relaxed.
+come from a read of release 1.1 as the chip team receives it. R25 to R30
+come from the review of the counter freeze of ECO 1 (the interface's
+revision 2 and the ECO's plan note), held on the specification and the
+plan before the patch was written. No target was relaxed.
 
 High means a wrong record, result or count with nothing to show it, or a
 missed target. Medium means a fault that the testbench or a run would show.
@@ -312,25 +314,83 @@ Murphi run of ``make model``.
        the count, area and power of the shift hold buffers.
      - ``scripts/report_shift_hold.tcl`` on run r09's database and power
        table
+   * - R25
+     - Cycle A of a COMMAND write moves one cycle late when the control
+       region's clock gate is closed in A: ``access_start`` then stays high
+       into A + 1, and a FREEZE loaded behind the gate acts one count cycle
+       late. A framing error in count cycle A + 1 is counted by a freezing
+       write and lost by a releasing one. The clear of revision 1 moves in
+       the same way.
+     - medium
+     - ``freeze`` and ``clear_counters`` are clocked by the free core clock
+       and loaded in the first cycle of the access (``access_taken``), so
+       both act at the end of A whatever the gate. The interface notes the
+       one-cycle move of the revision 1 clear.
+     - ``freeze_boundary_flits`` and ``freeze_boundary_tags`` (run apb):
+       events in count cycles A and A + 1 of freezing and releasing writes
+   * - R26
+     - A core reset of eight cycles (7.5 ns) can fall between two apb_clk
+       edges. The APB side never sees it, so an access just after it
+       completes normally where the new reset row said it fails.
+     - medium
+     - The row holds for a reset that spans two apb_clk edges, and says
+       that a shorter one can pass unseen, with STATUS bit 0 never 1.
+     - ``freeze_and_core_reset`` (run resets): accesses with the setup
+       phase ending at the first, second and third apb_clk edge after a
+       long core reset
+   * - R27
+     - A COMMAND write that fails with ``apb_pslverr`` because of a core
+       reset can still act after the reset, a few core cycles after the
+       access ends, so a STATUS read right behind it reads the old FREEZE.
+     - medium
+     - The interface asks for one idle apb_clk cycle before that STATUS
+       read, and limits "STATUS bit 1 tells which" to writes with bit 1
+       set.
+     - ``freeze_across_core_reset`` (run resets)
+   * - R28
+     - The first draft called a read-out while frozen one consistent set.
+       A response counted in RESPONSES at c + 3 = A has its result at
+       k + 3, which is not counted, so RESPONSES and STRAY + RESULTS differ
+       until the next clear.
+     - low
+     - The interface states which counters agree (those of one count
+       cycle), how RESULTS follows ``lat_data``, and that a header across
+       a boundary can stay partly counted.
+     - the frozen read-out under the workload (run apb): HEADERS,
+       REQUESTS, INSTALLS, LOOKUPS and RESULTS against the bench's own
+       counts
+   * - R29
+     - "STATUS bit 1 tells which" cannot hold for a write of 0x1 during a
+       core reset, since FREEZE is 0 either way.
+     - low
+     - Limited to writes with bit 1 set (see R27).
+     - ``freeze_across_core_reset`` (run resets)
+   * - R30
+     - A new flop placed after the last flop of its chain would end the
+       chain, and the synchronizer's first stage must never end one.
+     - low
+     - The ECO stage never takes a chain's last flop as a neighbour.
+     - ECO stage log (FLW-1307 lines) and the scan shift check on the
+       ECO's chains
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``
-run takes its rule out again and must fail. R7 is not settled: the first sign-off
-run (r02, full1) measured 12.9% of static drop against the 3% limit, and the
-item stays open in the pending list.
+run takes its rule out again and must fail. R7 is settled: the sign-off of
+run r09 measured 1.60% of static drop on VDD and 1.35% on VSS against the
+3% limit, and the pending list is empty.
 
 Setup slack of the risk paths on the routed, extracted layout at SS (run
-r02, full1, ``scripts/report_risk_paths.tcl``):
+r09's sign-off parasitics, ``make risk-paths``):
 
 =====================================  =========
 Path                                   Slack ps
 =====================================  =========
-decode enable A to its gate (R2)       +531.8
-decode enable B to its gate (R2)       +503.9
-same-flit resolve, direction A         +207.5
-same-flit resolve, direction B         +256.4
-response B across to the tracker       +309.3
-response A across to the tracker       +373.4
-latency result to the lat register     +367.4
-``lat_data`` output (R5)               +325.3
+decode enable A to its gate (R2)       +516.7
+decode enable B to its gate (R2)       +525.4
+same-flit resolve, direction A         +272.6
+same-flit resolve, direction B         +243.3
+response B across to the tracker       +223.6
+response A across to the tracker       +337.4
+latency result to the lat register     +410.6
+``lat_data`` output (R5)               +327.4
 =====================================  =========

@@ -12,6 +12,8 @@ tags to measure latency, and emits one record per header.
 - `Design review <design_review.rst>`_: failing cases, fixes and their tests
 - `Protocol models <models.rst>`_: Murphi models of the cache and tag rules,
   and what they found
+- `ECO 1 <eco1.rst>`_: the counter freeze of revision 2, as a functional
+  ECO on the layout of release 1.2.1
 - `Integration notes <integration.rst>`_: clocks, resets, pin order, scan,
   power, timing model and hand-off views
 - `Runs <../runs/index.rst>`_: physical flow runs and their records

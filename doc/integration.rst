@@ -170,7 +170,8 @@ at the minimum pitch take 960 x 640 um as a 4 x 4 array.
 - ts_clk and ``ts_gray`` come from the one chip time base, so stamps of
   different links compare directly.
 - Each copy decodes a 4 KB APB window (``apb_paddr[11:0]``) and is selected
-  by its own ``apb_psel``. ID reads 0x544C_0104 for the built D = 4.
+  by its own ``apb_psel``. ID reads 0x544C_0104 for the built D = 4 in
+  release 1.2.1, and 0x544C_0204 in release 1.3 (see ECO 1 below).
 - Each copy has 16 scan chains, 256 for the 16 copies (see Scan).
 
 Scan
@@ -405,6 +406,34 @@ the chain ends. In run r09's
 ``make signoff`` every arc of the eight models was within 0.6 ps (SS) and
 0.3 ps (FF) of full timing, the chip reading agreed within the same, and all
 ten faults were caught.
+
+ECO 1 and release 1.3
+---------------------
+
+Release 1.3 is the layout of release 1.2.1 with ECO 1, which adds the
+counter freeze of the interface's revision 2 (`ECO 1 <eco1.rst>`_). Only
+the APB register behaviour changes:
+
+================  ===========================  ==============================
+Register          Revision 1 (release 1.2.1)   Revision 2 (release 1.3)
+================  ===========================  ==============================
+ID                0x544C_0104                  0x544C_0204
+STATUS bit 1      reads 0                      FREEZE, through a synchronizer
+COMMAND bit 1     ignored                      written value becomes FREEZE
+================  ===========================  ==============================
+
+Software tells the revisions apart by ID bits [15:8]. Ports, pins, pin
+order, outline, the power grid, the clock trunk and every cell of 1.2.1
+stay where they were. What changed in the layout is in the run record of
+the ECO (``runs/r10_eco1.rst``): the cells added and removed, all inside
+the control region and the APB registers on the west side, the nets
+rerouted, and their wiring by layer. The views of 1.3 come from the ECO's
+database (``make eco1-views``) and replace those of 1.2.1 at the chip.
+
+The six new flops join the chains of their clocks, so two chains grow in
+1.3: ``scan_out[0]`` (APB) from 68 to 72 flops and ``scan_out[10]`` (core)
+from 732 to 734, 10,357 flops in all. The pattern generator must take the
+chain lengths of the release it tests.
 
 What the block does not guarantee
 ---------------------------------

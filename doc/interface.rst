@@ -481,17 +481,18 @@ the core domain and answer after a handshake of at most 16 apb_clk cycles.
      - ID
      - RO
      - APB
-     - 0x544C_0100 plus D
+     - 0x544C_0100 plus D in revision 1, 0x544C_0200 plus D in revision 2
    * - 0x004
      - STATUS
      - RO
      - APB
-     - bit 0: the core domain is in reset
+     - bit 0: the core domain is in reset; bit 1 (revision 2): FREEZE
    * - 0x008
      - COMMAND
      - WO
      - core
-     - writing bit 0 as 1 clears every counter; reads as 0
+     - bit 0: writing 1 clears every counter; bit 1 (revision 2): the
+       written value becomes FREEZE
    * - 0x010
      - TIME_LOW
      - RO
@@ -512,6 +513,12 @@ the core domain and answer after a handshake of at most 16 apb_clk cycles.
      - RO
      - core
      - see below
+
+ID bits [15:8] hold the revision and bits [7:0] hold D, so the built D = 4
+reads 0x544C_0104 in revision 1 (release 1.2.1) and 0x544C_0204 in revision
+2 (release 1.3). Revision 2 adds FREEZE, described under `Counter freeze`_.
+Revision 1 ignores COMMAND bit 1 and reads STATUS bit 1 as 0. The other bits
+of STATUS read as 0, and the other bits of COMMAND are ignored.
 
 Counters are 32 bits, wrap around, and are cleared by a core reset and by
 COMMAND. A counter read returns its value at some cycle during the access.
@@ -575,6 +582,119 @@ Any other access completes with ``apb_pslverr`` high and no effect: an
 unmapped address, a write to a read-only register, or a read of COMMAND.
 Reads that fail return 0.
 
+Counter freeze
+--------------
+
+Revision 2 adds FREEZE, which software sets and clears by writing COMMAND
+bit 1 (every COMMAND write sets FREEZE to its bit 1). While FREEZE is 1 no
+counter changes except by a clear, and the events of that time are never
+counted, so that counters read one at a time while frozen all hold the
+same span of events. Bit 0 keeps its meaning in the same write. FREEZE is 0
+after a core reset.
+
+Each event has a count cycle, which follows from the cycle in which the
+event is seen at the ports, and a counter shows the event from two cycles
+after its count cycle. With D = 4, c the cycle 0 of the flit, i the
+header's index in it, and k = c + 3 + i the cycle in which its tag event
+acts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Count cycle
+   * - FLITS, HEADERS, REQUESTS, RESPONSES, INSTALLS, LOOKUPS,
+       FORMAT_ERRORS, SEQUENCE_ERRORS, DROPPED_HEADERS
+     - c + 3
+   * - FRAMING_ERRORS
+     - p + 2, with p as in the table clear above
+   * - UNRESOLVED, CACHE_PARITY
+     - c + 7 + q, where q is the number of lookups ahead of this one in the
+       flit whose stream has the same bit 0 (the same cache bank)
+   * - STRAY, DUPLICATES
+     - k + 1
+   * - TABLE_PARITY, RESULTS
+     - k + 3, one cycle before the result is on ``lat_data``
+
+A core access is taken in one core cycle, A, and a COMMAND write acts at
+the end of it. The APB side raises its request at the apb_clk edge that
+ends the first cycle of the access phase, or, while the previous core
+access's handshake has not yet returned to idle, at the first apb_clk edge
+after it has. Cycle A begins at the second core_clk rising edge after that
+apb_clk edge (a core_clk edge at the same instant does not count). In
+silicon the first synchronizer flop can resolve late, so A can also be one
+cycle later. The rules below hold relative to A either way.
+
+- A write with bit 1 set counts the events of count cycle A and before,
+  and no event from count cycle A + 1 on.
+- A write with bit 1 clear, made while frozen, counts the events from count
+  cycle A + 1 on. The events of count cycles A + 1 of the freezing write up
+  to A of the releasing one are lost.
+- A write with bit 0 set clears the events of count cycle A and before, and
+  the counters count again from count cycle A + 1. (Revision 1 clears one
+  cycle later when the control region's clock gate is closed in cycle A.)
+
+Each counter therefore holds exactly the events of the count cycles that
+were counted since the last clear or core reset. Counters that share a
+count cycle agree, so while no header of reserved kind has been counted,
+HEADERS = REQUESTS + RESPONSES and REQUESTS = INSTALLS + LOOKUPS in every
+read-out while frozen. A result on ``lat_data`` in cycle t is counted in
+RESULTS exactly when cycle t - 1 is a counted count cycle. Counters with
+different count cycles can disagree about a header whose events straddle a
+freeze or a release (a response counted in RESPONSES at c + 3 = A whose
+result, at k + 3, is not counted), and that difference stays until the
+next clear.
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - event in count cycle A of a write that sets FREEZE
+     - counted
+   * - event in count cycle A + 1 of that write
+     - not counted
+   * - event in count cycle A of a write that clears FREEZE
+     - not counted
+   * - event in count cycle A + 1 of that write
+     - counted
+   * - bits 0 and 1 set in one write
+     - counters cleared and frozen: they read 0 until FREEZE is cleared
+   * - bit 0 set, bit 1 clear, while frozen
+     - counters cleared and released in the same cycle A
+   * - bit 1 set while frozen
+     - counters stay frozen; bit 0 acts as usual
+   * - clear while frozen
+     - counters read 0 and stay frozen
+   * - counter read while frozen
+     - the frozen value, whatever cycle of the access reads it
+   * - TIME_LOW read while frozen
+     - unaffected: the timestamp runs
+   * - core reset while frozen
+     - counters 0 and FREEZE 0, so counting resumes after the reset
+   * - core reset during a COMMAND write
+     - the write is lost or acts after the reset, whether the access ends
+       with ``apb_pslverr`` or not; which one is free; for a write with
+       bit 1 set, STATUS bit 1 tells which
+   * - APB reset while frozen
+     - FREEZE and the counters are unchanged
+   * - APB reset during a COMMAND write
+     - the write acts whole or not at all; which one is free
+
+STATUS bit 1 reads FREEZE through a two-flop synchronizer in apb_clk.
+FREEZE changes one core cycle before the write's acknowledge does, so a
+STATUS read that starts after a COMMAND write has completed normally
+returns the written bit. A write that ends with ``apb_pslverr`` because of
+a core reset can still act after the reset, up to a few core cycles after
+the access ends, so software leaves at least one idle apb_clk cycle after
+such a write before it reads STATUS. During a core reset bit 1 falls
+within one core cycle of the reset and reads 0 or 1 until then. After a
+core reset, STATUS bit 1 reads 0 once bit 0 reads 0 (unless a later write
+has set FREEZE), and software tells whether the counters are frozen from
+STATUS bit 1.
+
 Resets
 ------
 
@@ -601,6 +721,14 @@ ts_clk domain has no reset.
        uncounted until the first beat 0
    * - APB access to a core register while the core domain is in reset
      - completes with ``apb_pslverr`` high, no effect, read data 0
+   * - APB access to a core register just after a core reset
+     - the APB domain sees the core's reset through a two-flop
+       synchronizer; after a reset that spans two apb_clk edges, an access
+       whose setup phase ends at the first or second apb_clk edge after
+       the core domain leaves reset fails as above, and one whose setup
+       phase ends at the third edge or later completes normally (in
+       silicon, one edge later at worst); a shorter reset can pass unseen
+       by the APB domain, and STATUS bit 0 then never reads 1
    * - core reset during such an access
      - the access completes, either normally or with ``apb_pslverr``; which
        one is free

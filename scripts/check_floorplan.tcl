@@ -177,8 +177,21 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {!$power && [$net getWire] ne "NULL"} {
-    lappend signal_shapes "[$net getName] (routed wire, not read here)"
+  # A routed database's signal wires are read shape by shape
+  set wire [$net getWire]
+  if {!$power && $wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set layer [odb::dbWirePathShape_layer_get $path_shape]
+        if {[$layer getRoutingLevel] >= 8 || ([$layer getType] eq "CUT" && [$layer getName] in {V7 V8 V9})} {
+          lappend signal_shapes "[$net getName] on [$layer getName]"
+        }
+      }
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -544,7 +557,8 @@ hold scan_ports [expr {![llength $missing]}] "[llength $missing] of 35 missing, 
 proc chain_step {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  # After the tree and hold repair a hop can pass 20 or more buffers
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
