@@ -17,6 +17,7 @@ r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0    
 r07    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 r08    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 r09    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
+r10    2026-12-24  ECO 1, sign-off +10       0         +10       0         0      62,185      8,554 (10,801 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -66,3 +67,20 @@ Records:
   report is `r09_trunk_report.txt <r09_trunk_report.txt>`_ and the release
   run of the sign-off command for release 1.2.1 is in `r09_release.rst
   <r09_release.rst>`_.
+- `r10 <r10_eco1.rst>`_: ECO 1 (counter freeze) built on r09's databases
+  in a working checkout, with the sign-off command on the ECO's
+  configuration, every check of our own and the views of the ECO. Not a
+  ``make signoff`` from a clean checkout.
+
+CI time
+-------
+
+CI ran 25 minutes (1,496 s) on a clean clone of release 1.2.1. Its parts,
+from that run's log: the sign-off command's lock, design, bench, coverage
+and mutants, about 7 minutes, most of it the bench's Verilator build and
+the mutant runs; the flow to placement, about 11 minutes, of which global
+placement takes 7 (``3_3_place_gp``) and synthesis one; the early sign-off
+run, about one minute; and the floorplan, four-state, SLVT and scan shift
+checks, about 5 minutes. The ECO's bench (``make eco1-bench``), which adds
+its own Verilator build and twelve runs, now runs beside these parts from
+the start, so that it lengthens CI by less than its own time.

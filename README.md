@@ -45,6 +45,41 @@ layout with a run that passed whole. Releases 1.0 and 1.1 carried runs r06
 and r07, whose clones had no lock beside them, so their counts (27 in
 `make signoff`, 28 in the release run) list lock as not applicable.
 
+## ECO 1 and release 1.3
+
+Release 1.3 will be the layout of 1.2.1 plus ECO 1, which adds the counter
+freeze of the interface's revision 2 (COMMAND bit 1, STATUS bit 1, ID
+0x544C_0204). The frozen design's RTL, bench, model, constraints and flow
+stay as in 1.2.1, so make still builds 1.2.1's database. The change is in
+`eco/`: patches to the RTL, model, bench and `design.json`, the patch
+table generator `eco/cone_copy.py`, and the stages `eco/eco1.tcl` (the
+changed registers' cones copied into the routed database, placed with
+every old cell locked, functional repair and incremental routing) and
+`eco/eco1_shift.tcl` (shift hold). The plan note is `doc/eco1.rst`, its
+sign-off configuration `signoff/toyon_tld_eco1.toml`.
+
+**Status of 1.3: not released, not signed off.** Run r10 built the ECO on
+run r09's databases in this checkout and ran the sign-off command on it
+(`runs/r10_eco1.rst`); it is not a `make signoff` from a clean checkout,
+which release 1.3 needs and which has not yet run. ECO 1 in run r10:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r10, patched bench, workload |
+| Latency, last beat to last record | at most 14 cycles | 12 | r10, patched bench, workload |
+| Latency results dropped at 74% occupancy | 0 | 0 | r10, patched bench, workload |
+| Setup slack at SS, func | at least 0 | +10.0 ps | r10 |
+| Hold slack at FF / SS, func | at least 0 | +10.1 / +21.7 ps (estimate) | r10 |
+| Hold slack in shift, SS / FF | at least 0 | +4.0 / +8.1 ps | r10 |
+| core_clk insertion delay at SS | at most 350 ps | 324.7 ps | r10, trunk report on eco1.odb |
+| Skew, SS / FF | at most 80 ps | 69.4 / 38.3 ps over 10,253 sinks | r10, trunk report on eco1.odb |
+| Trunk arrival window, SS / FF | at most 30 ps | 16.0 / 13.0 ps | r10, trunk report on eco1.odb |
+| Core flops behind a regional gate | at least 85% | 87.9% of 10,237 | r10 |
+| SLVT share | at most 28% | 15.7% | r10 |
+| Static IR drop, VDD | at most 3% | 1.60% (estimate) | r10 |
+| Cells added, removed, resized / nets rerouted | at most 360, -, 60 / 1,000 | 280, 147, 0 / 732 | r10 |
+| DRC and LVS | clean | pass | r10 |
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
