@@ -153,4 +153,77 @@ Function
 --------
 
 The bench of the patched copy (``eco/bench.patch``) has the freeze tests in
-the runs apb, resets and workload, with twelve runs as before.
+the runs apb, resets and workload, with twelve runs as before, written from
+the interface's revision 2 and not from the RTL. All twelve runs pass on the
+RTL (about 6 s together), on the patched synthesized netlist and on the
+ECO's final netlist. The workload run gives the same throughput, latency and
+drop figures as in r09 (4.006 cycles per flit, 12 cycles, no drop); its
+cycle count rises from 14,835 to 17,278 because a frozen read-out under
+traffic follows the measured window. Each new exact check was seen to fail
+once on a planted fault in a scratch copy of the bench: a model that
+ignores FREEZE, a model that acts from A instead of A + 1, boundary events
+one cycle late, RESULTS counted up to A + 2, FLITS counted up to A + 1,
+reserved-kind headers left out of HEADERS, and an access at the second edge
+after a core reset expected to succeed. On the frozen RTL of 1.2.1 the new
+tests fail, as they must.
+
+Mutants on the patched RTL: 44 caught, 2 proved equivalent, 1 set aside and
+6 survivors, the six of ``runs/r04_tests.rst`` (the one in
+``tld_control`` now at line 274). The one mutant drawn in the new FREEZE
+logic (``freeze <= hold_freeze`` never taken) is caught.
+
+Not covered by the bench: a COMMAND write whose request waits for the
+previous handshake is not timed exactly, the silicon case of cycle A one
+cycle late is not exercised, and the parity counters have no boundary test.
+
+The sign-off command
+--------------------
+
+``signoff run signoff/toyon_tld_eco1.toml --record``, in this checkout with
+the locked limits beside it, 42 minutes at the same time as a CI run on a
+clone:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 44 s
+  PASS  grid         7 of 7 items passed, 54 s
+  PASS  macros       7 of 7 items passed, 72 s
+  PASS  size         2 of 2 items passed, 73 s
+  PASS  structure    7 of 7 items passed, 80 s
+  PASS  design       14 of 14 items passed, 121 s
+  PASS  crossings    10 of 10 items passed, 144 s
+  PASS  parasitics   3 of 3 items passed, 152 s
+  PASS  electrical   13 of 13 items passed, 161 s
+  PASS  slack        36 of 36 items passed, 167 s
+  PASS  corners      11 of 11 items passed, 177 s
+  PASS  frozen       7 of 7 items passed, 214 s
+  PASS  equiv        6 of 6 items passed, 244 s
+  PASS  lvs          7 of 7 items passed, 311 s
+  PASS  clocks       16 of 16 items passed, 770 s
+  PASS  exceptions   3 of 3 items passed, 770 s
+  PASS  constrained  19 of 19 items passed, 770 s
+  PASS  sdc          23 of 23 items passed, 772 s
+  PASS  coverage     3 of 3 items passed, 1392 s
+  PASS  bench        18 of 18 items passed, 1397 s
+  PASS  drc          3 of 3 items passed, 1426 s
+  PASS  routing      5 of 5 items passed, 1507 s
+  PASS  rtl          6 of 6 items passed, 1539 s
+  PASS  mutants      2 of 2 items passed, 1699 s
+  PASS  gatesim      24 of 24 items passed, 2363 s
+  PASS  power        6 of 6 items passed, 2427 s
+  PASS  ir           2 of 2 items passed, 2506 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS toyon_tld_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the ECO's 19 figures to ``runs/signoff.csv`` under the name
+``toyon_tld_eco1``.
+
+CI on a clean clone of commit 53cd41a, with an empty HOME, printed
+"ci: 10 passed, 0 failed" in 27 min 25 s, the ECO's bench part included,
+while the sign-off run above shared the cores.

@@ -58,6 +58,9 @@ every old cell locked, functional repair and incremental routing) and
 `eco/eco1_shift.tcl` (shift hold). The plan note is `doc/eco1.rst`, its
 sign-off configuration `signoff/toyon_tld_eco1.toml`.
 
+`runs/eco1/layout.png` is the ECO's routed layout, drawn the same way from
+its stream.
+
 **Status of 1.3: not released, not signed off.** Run r10 built the ECO on
 run r09's databases in this checkout and ran the sign-off command on it
 (`runs/r10_eco1.rst`); it is not a `make signoff` from a clean checkout,
@@ -79,6 +82,20 @@ which release 1.3 needs and which has not yet run. ECO 1 in run r10:
 | Static IR drop, VDD | at most 3% | 1.60% (estimate) | r10 |
 | Cells added, removed, resized / nets rerouted | at most 360, -, 60 / 1,000 | 280, 147, 0 / 732 | r10 |
 | DRC and LVS | clean | pass | r10 |
+
+Open for 1.3:
+
+- `make signoff` from a clean checkout with ECO 1 has not run, so 1.3 is
+  neither released nor signed off, and `runs/r10_eco1.rst` is a run in a
+  working checkout on r09's databases.
+- The ECO's own goal on rerouted nets was first set at 700 and missed at
+  732, because detailed routing rips up neighbours; the plan note derives
+  the bound of 1,000 that stands now.
+- The ECO bench does not time exactly a COMMAND write whose request waits
+  for the previous handshake, does not exercise the silicon case of cycle
+  A one cycle late, and has no boundary test of the parity counters.
+- The six known mutants survive on the patched RTL as on 1.2.1; the one
+  mutant drawn in the new FREEZE logic is caught.
 
 ## Targets and results
 
@@ -157,6 +174,7 @@ Open items, none of which fails a limit:
 | `scripts/` | checks and reports of our own |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (`interface.rst`, `plan.rst`), review, integration notes |
+| `eco/` | ECO 1: patches to the frozen sources, patch table generator, ECO stages, make targets |
 | `runs/` | run table, run records, layout pictures |
 
 ## Hand-off views
@@ -189,8 +207,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its own placement checks,
 `signoff run --early` on the placed database, the floorplan and scan target
 check with the faults that it must catch, the four-state check, the SLVT
-share and the scan shift simulation, and prints how many of these parts
-passed and failed. `.ci/run` installs the Debian and Python packages that it
+share and the scan shift simulation, and, beside them from the start, the
+lock, design and bench checks of ECO 1 on the patched copy (`make
+eco1-bench`). It prints how many of these parts passed and failed. `.ci/run` installs the Debian and Python packages that it
 uses and runs with an empty HOME.
 
 `make signoff` builds everything to GDS from a clean checkout, runs the
@@ -202,6 +221,15 @@ with the named cell's nets cleared. Run r09 took 3 h 16 min at 8 threads:
 half an hour, and 26 min in the ECO round, which routed clean at its first
 attempt) and 47 min for the sign-off command, the checks, the views and the
 layout picture. Run r08 of the same flow took 3 h 6 min alone.
+`make signoff` then builds ECO 1 on the frozen ECO round's database (the
+stages run beside the frozen design's sign-off run and checks) and runs
+`make eco1-signoff`: the sign-off command on
+`signoff/toyon_tld_eco1.toml` with `--record`, the checks of our own on
+the ECO's database (`make eco1-own`), its views and their check (`make
+eco1-views`) and its layout picture (`runs/eco1/`). A stop of an ECO stage
+fails `make signoff`. No `make signoff` with the ECO has run yet; its
+length is not known, and the ECO stages alone took about 50 minutes in run
+r10.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
