@@ -83,7 +83,9 @@ set_false_path -to [get_ports scan_out*]
 # held. The bound keeps every held bit within one destination period.
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# Acknowledge and read data back to APB, held until the acknowledge is seen.
+# Acknowledge and read data back to APB. The core side holds the read data
+# from before the acknowledge until the request falls, so one apb_clk period
+# bounds it. In release 1.2.1 a core reset during a read can reload it.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The Gray-coded timestamp is captured on ts_clk and each bit is synchronized
