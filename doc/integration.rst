@@ -102,9 +102,9 @@ the first requests avoids them.
 
 Either reset can be applied alone and in mid-traffic. A core reset leaves
 APB working, and an APB reset leaves the traffic alone. ts_clk has no reset
-and must run before the core reset ends, so that the first flit gets the
-current time. Both resets must be applied after scan shift, because shift
-writes the macros and every flop.
+and must run for at least two ts_clk cycles before ``core_rst_n`` rises, so
+that the first flit gets the current time. Both resets must be applied after
+scan shift, because shift writes the macros and every flop.
 
 North pin order
 ---------------

@@ -177,8 +177,9 @@ Slot 0 is the control slot:
      -
      - ignored
 
-Only a transaction flit carries headers. Its headers are the marked slots in
-ascending slot order; header 0 is the lowest marked slot.
+Only a transaction flit carries headers, and the slot map of any other flit
+is ignored. Its headers are the marked slots in ascending slot order; header
+0 is the lowest marked slot.
 
 Headers
 -------
@@ -321,9 +322,10 @@ bit. Headers act on it one at a time in header order, flit after flit:
 
 All entries are invalid after a core reset. All entries of a direction are
 also made invalid whenever that direction may have lost a header that could
-have been an install: after a framing error, a flit of reserved type, a flit
-with more than four marked slots, or a flit whose sequence number is not one
-more than the previous flit's (a flit was lost or replayed before the block).
+have been an install: after a framing error, a flit of reserved type, a
+transaction flit with more than four marked slots, or a flit whose sequence
+number is not one more than the previous flit's (a flit was lost or replayed
+before the block).
 The first whole flit after a core reset or a framing error has no sequence
 number to be checked against, so a flit lost just before it cannot be seen.
 That flit clears in the same way as a sequence error, without counting one.
@@ -689,11 +691,10 @@ STATUS read that starts after a COMMAND write has completed normally
 returns the written bit. A write that ends with ``apb_pslverr`` because of
 a core reset can still act after the reset, up to a few core cycles after
 the access ends, so software leaves at least one idle apb_clk cycle after
-such a write before it reads STATUS. During a core reset bit 1 falls
-within one core cycle of the reset and reads 0 or 1 until then. After a
-core reset, STATUS bit 1 reads 0 once bit 0 reads 0 (unless a later write
-has set FREEZE), and software tells whether the counters are frozen from
-STATUS bit 1.
+such a write before it reads STATUS. After a core reset, a STATUS read
+whose setup phase ends at the third apb_clk edge after the core domain
+leaves reset, or later, reads bit 1 as 0 unless a later write has set
+FREEZE (in silicon, one edge later at worst).
 
 Resets
 ------
@@ -723,19 +724,26 @@ ts_clk domain has no reset.
      - completes with ``apb_pslverr`` high, no effect, read data 0
    * - APB access to a core register just after a core reset
      - the APB domain sees the core's reset through a two-flop
-       synchronizer; after a reset that spans two apb_clk edges, an access
+       synchronizer. After a reset that holds the core domain in reset at
+       two apb_clk edges or more (it is in reset from the fourth core_clk
+       edge after ``core_rst_n`` falls until it leaves reset), an access
        whose setup phase ends at the first or second apb_clk edge after
        the core domain leaves reset fails as above, and one whose setup
        phase ends at the third edge or later completes normally (in
-       silicon, one edge later at worst); a shorter reset can pass unseen
-       by the APB domain, and STATUS bit 0 then never reads 1
+       silicon, one edge later at worst). A shorter reset can pass unseen
+       by the APB domain, and STATUS bit 0 then never reads 1. After a
+       release of ``core_rst_n`` that fewer than three core_clk edges
+       sample high, the outcome of an access whose setup phase ends at the
+       first or second apb_clk edge after the core domain next leaves
+       reset is free
    * - core reset during such an access
      - the access completes, either normally or with ``apb_pslverr``; which
        one is free
    * - APB reset
-     - ``apb_pready`` is low while the APB domain is in reset; an access in
-       progress is abandoned; the core domain, its counters and traffic are
-       not affected
+     - ``apb_pready`` is low from the third apb_clk edge after
+       ``apb_rst_n`` falls until the APB domain leaves reset, and TIME_HIGH
+       is cleared to 0. An access in progress is abandoned. The core
+       domain, its counters and traffic are not affected
    * - end of an APB reset
      - an access whose setup phase is in the first apb_clk cycle after
        ``apb_rst_n`` has been sampled high three times completes normally

@@ -284,16 +284,19 @@ Each clock root has a ``tld_clock_mux`` that selects scan_clk when
 ``scan_mode`` is 1. The core_clk mux sits at the pin, at the centre of the
 north edge. A placed trunk runs south to the block centre (about 48 um) and
 branches to the five regional gates at taps inside their regions: decode A,
-decode B, tag tracker, record output and control. A sixth, ungated branch
-feeds the free-running flops. The branches are matched so that trunk arrival
-at the five gates lies within 30 ps. The tree below each gate is built
-separately, and each macro's clock pins hang on the register tree of their
-region rather than on a separate macro tree.
+decode B, tag tracker, record output and control. Two ungated branches, one
+for each half of the north band, feed the free-running flops. The five gate
+branches are not matched. The tap positions hold trunk arrival at the five
+gates within 30 ps by bounding the longest branch, and gate arrival grows by
+about 0.24 ps for each micron of branch at SS. In run r09 the window was
+16.3 ps at SS, 15.3 ps of it from branch length. The tree below each gate
+is built separately, and each macro's clock pins hang on the register tree
+of their region rather than on a separate macro tree.
 
 ==========================================================  ================
 Clock budget                                                ps
 ==========================================================  ================
-mux, trunk and matched branch to a gate                     180 (estimate)
+mux, trunk and longest branch to a gate                     180 (estimate)
 gate and subtree to the leaves                              130 (estimate)
 insertion delay, limit 350                                  310 (estimate)
 arrival window at the five gates                            30
@@ -301,7 +304,7 @@ spread left for the subtrees within the 80 ps skew limit    50
 ==========================================================  ================
 
 The clock tree stage reports trunk arrival at each gate, insertion delay and
-skew. The input registers (free branch) and the output registers (record
+skew. The input registers (free branches) and the output registers (record
 region) are port registers, and their arrivals must also meet the sign-off
 port-skew window (ASAP7: 5% of the period or 30 ps of the mean).
 
