@@ -107,20 +107,25 @@ signoff/bumps.toml: scripts/bump_sources.tcl flow/pdn.tcl flow/setup.tcl
 # the signed-off database, then the same for ECO 1; every part runs, and
 # any failure fails the target. The sign-off command runs beside the own
 # checks, which read only the flow's databases, and records its figures in
-# runs/signoff.csv for the commit of the run's results. The ECO stage runs
-# beside them as well, because it reads only the frozen ECO round's
-# database, and a stop of it fails the target.
+# runs/signoff.csv for the commit of the run's results. The ECO stage and
+# then the ECO's sign-off run beside them as well, because they read only
+# the frozen ECO round's database and their own, and a stop of either fails
+# the target.
 OWN_FINAL := OWN_ODB=$(abspath $(BUILD)/flow/eco.odb)
 SIGNOFF_LOG := $(BUILD)/signoff/toyon_tld.log
 ECO1_STAGE_LOG := $(BUILD)/eco1_stage.log
+ECO1_SIGNOFF_MAKE_LOG := $(BUILD)/eco1_signoff.log
 
 .PHONY: signoff
 signoff: gds $(FLOW_BUILD)/eco.spef
 	mkdir -p $(BUILD)/signoff
+	rm -f $(ECO1_SIGNOFF_MAKE_LOG)
 	status=0; \
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/toyon_tld > $(SIGNOFF_LOG) 2>&1 & \
 	signoff_pid=$$!; \
-	$(MAKE) --no-print-directory eco1-gds $(ECO1_FLOW)/eco1.spef > $(ECO1_STAGE_LOG) 2>&1 & \
+	( $(MAKE) --no-print-directory eco1-gds $(ECO1_FLOW)/eco1.spef > $(ECO1_STAGE_LOG) 2>&1 \
+	  || { echo "FAIL eco1: the ECO stage stopped (see $(ECO1_STAGE_LOG))"; tail -20 $(ECO1_STAGE_LOG); exit 1; }; \
+	  $(MAKE) --no-print-directory eco1-signoff > $(ECO1_SIGNOFF_MAKE_LOG) 2>&1 ) & \
 	eco_pid=$$!; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory vt-check $(OWN_FINAL) || status=1; \
@@ -136,13 +141,8 @@ signoff: gds $(FLOW_BUILD)/eco.spef
 	$(MAKE) --no-print-directory layout-picture layout-picture-fault || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
-	if wait $$eco_pid; then \
-	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	else \
-	  tail -20 $(ECO1_STAGE_LOG); \
-	  echo "FAIL eco1: the ECO stage stopped (see $(ECO1_STAGE_LOG))"; \
-	  status=1; \
-	fi; \
+	wait $$eco_pid || status=1; \
+	[ ! -f $(ECO1_SIGNOFF_MAKE_LOG) ] || cat $(ECO1_SIGNOFF_MAKE_LOG); \
 	exit $$status
 
 # RISK PATHS

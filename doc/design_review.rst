@@ -16,7 +16,8 @@ current, and are estimates until sign-off measures the drop. R18 to R24
 come from a read of release 1.1 as the chip team receives it. R25 to R30
 come from the review of the counter freeze of ECO 1 (the interface's
 revision 2 and the ECO's plan note), held on the specification and the
-plan before the patch was written. No target was relaxed.
+plan before the patch was written. R31 is a fault of release 1.2.1 in the
+read data crossing, mended by ECO 1. No target was relaxed.
 
 High means a wrong record, result or count with nothing to show it, or a
 missed target. Medium means a fault that the testbench or a run would show.
@@ -372,6 +373,25 @@ Murphi run of ``make model``.
      - The ECO stage never takes a chain's last flop as a neighbour.
      - ECO stage log (FLW-1307 lines) and the scan shift check on the
        ECO's chains
+   * - R31
+     - A core reset of eight cycles starts after the acknowledge of a
+       TIME_LOW or counter read and before the APB side loads the read
+       data. The reset clears ``acknowledge`` and ``access_done`` while
+       the request is still high, so the access is taken again in every
+       cycle of the reset and once after it, and ``core_read_data``
+       reloads (the running stamp, or the cleared counter) while the APB
+       side samples it without a synchronizer. The read completes
+       normally with a value that may never have existed, and the read
+       data flops can go metastable. Release 1.2.1 has this fault.
+     - high
+     - ECO 1 clears the handshake on a core reset only while the request
+       is low, so the access is taken once, keeps its acknowledge, and the
+       read data holds until the request falls. The held fields from APB
+       to the core are loaded only in the APB side's idle state, which it
+       reaches after the request has fallen, and have no such case.
+     - ``reads_across_core_reset`` (run resets, ECO bench): a TIME_LOW
+       and a FLITS read with the reset starting at every core cycle from
+       A - 8 to three cycles after ``apb_pready`` rises (A + 29 or A + 30)
 
 The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``

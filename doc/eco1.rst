@@ -1,8 +1,9 @@
-ECO 1: counter freeze
-=====================
+ECO 1: counter freeze and read data under core reset
+====================================================
 
 ECO 1 adds FREEZE (interface, `Counter freeze <interface.rst#counter-freeze>`_)
-to the taped-out layout of release 1.2.1 as a functional ECO. The frozen
+to the taped-out layout of release 1.2.1 as a functional ECO, and mends the
+read data crossing of that release (R31 of the design review). The frozen
 design keeps its RTL, bench, model, constraints and flow, and make still
 builds its database exactly as before. The change lives in ``eco/``: patches
 to the RTL, model, bench and ``design.json``, applied to a copy under
@@ -13,7 +14,7 @@ Logic change
 ------------
 
 Only ``tld_control`` changes. It gets six registers, new next-state logic
-for 132 existing ones, and one register moves to another clock.
+for 134 existing ones, and one register moves to another clock.
 
 ==========================  ========  ==========  ===========================================
 Register                    Count     Clock       Change
@@ -25,21 +26,24 @@ Register                    Count     Clock       Change
                                                   first cycle of an access
 ``freeze``                  1 new     core, free  FREEZE, loaded from ``hold_freeze`` in the
                                                   first cycle of a write, 0 in reset
-``u_freeze_sync`` (2 flops) 2 new     apb_clk     ``tld_sync`` of FREEZE for STATUS bit 1
+``u_freeze_sync``           2 new     apb_clk     ``tld_sync`` of FREEZE for STATUS bit 1
 ``clear_counters``          1         core, free  was on the control gate; now pulses once,
                                                   in the cycle after the first cycle of a write
 ``increment``               128       control     loads 0 while FREEZE is 1
 ``apb_prdata[1]``           1         apb_clk     STATUS bit 1
 ``apb_prdata[8]``, ``[9]``  2         apb_clk     ID revision 1 to 2
+``access_done``             1         control     cleared by a core reset only while
+                                                  ``request_sync`` is low
+``acknowledge``             1         control     as ``access_done``
 ==========================  ========  ==========  ===========================================
 
 FREEZE gates the 128-bit increment register in front of the counters, not
 the counters, so that the 1,024 counter flops and their adders stay as they
 are. The increment register already takes a synchronous reset, and FREEZE
 joins that reset term. A clear acts on the counters themselves and so wins
-over FREEZE, as the interface requires. The read data path and the COMMAND
-decode do not change, because a COMMAND write already reaches the core and
-its held fields are already stable for the whole handshake.
+over FREEZE, as the interface requires. The COMMAND decode does not
+change, because a COMMAND write already reaches the core and its held
+fields are already stable for the whole handshake.
 
 In 1.2.1 ``clear_counters`` sits behind the control region's clock gate.
 When that gate is closed in the cycle that takes an access, the access is
@@ -49,6 +53,22 @@ traffic of the cycles before. FREEZE must act at an exact count cycle, so
 loaded in the first cycle of the access (``access_start`` without
 ``access_taken``). The control region is clocked in the next cycle in any
 case, because an open handshake counts as control busy.
+
+The read data register ``core_read_data`` crosses to apb_clk without a
+synchronizer, so it must hold from before the acknowledge until the request
+falls. In 1.2.1 a core reset clears ``acknowledge`` and ``access_done``
+while the request is still high, and the access is then taken again during
+the reset and after it, reloading the read data under the APB side's load.
+The patch clears the two flags on a core reset only while the request is
+low. An access that a core reset meets is then taken once, in cycle A,
+which can fall inside the reset, and keeps its acknowledge until the
+request falls. The APB side always gets its acknowledge, also after a reset
+too short for it to see. A COMMAND write taken inside the reset is lost,
+because the reset clears FREEZE and the counters, which the interface
+allows. The other held fields cross from APB to the core. They are loaded
+only in the APB side's idle state, which it reaches after the request has
+fallen, and the core side reads them only while it takes the access, so a
+reset of either domain cannot change them under the reader.
 
 STATUS bit 1 is read through its own two-flop synchronizer, which is a new
 crossing (``freeze`` to ``u_freeze_sync.metastable``). The held fields
@@ -63,34 +83,41 @@ places anything. It compares the frozen and the patched netlists of
 ``u_control`` register by register and takes the changed registers' cones
 from the patched netlist.
 
-==========================================  =========  ========================
-Item                                        Count      Bound in the ECO's goals
-==========================================  =========  ========================
-registers with a new cone                   132        -
-new flops                                   6          -
-gates copied from the patched netlist       241        -
-nets that the cones read in the database    168        -
-repair cells (hold and slew), estimate      up to 80   -
-cells added                                 247 + repair  360
-cells resized                               repair only   60
-nets rerouted                               see below  1000
-==========================================  =========  ========================
+==========================================  =============  ========================
+Item                                        Count          Bound in the ECO's goals
+==========================================  =============  ========================
+registers with a new cone                   134            -
+new flops                                   6              -
+gates copied from the patched netlist       254            -
+nets that the cones read in the database    168            -
+repair cells (hold and slew), estimate      up to 80       -
+cells added                                 260 + repair   360
+cells resized                               repair only    60
+nets rerouted                               see below      720
+==========================================  =============  ========================
 
-Of the 241 gates, 131 are AND3 cells, 128 of them for the increment
-register (its input, the inverted reset and the inverted FREEZE), and 49 are
-buffers that synthesis puts on the fanout of the shared terms. Twelve increment bits of each direction's tag events are constant 0, tied
-inside the tag tracker. Their new AND3 cells read the tie cells that the old
-AND2 cells read, so the sweep keeps those ties. The cells that the sweep
-removes are the old AND2 cones of the increment register, the old
-``clear_counters``, STATUS and ID logic and their buffers. A net is rerouted when a
-pin on it is added, removed or moved: the 168 nets that the cones read, the
-changed D nets, the new nets, the clock, scan enable and scan data nets of
-the new flops, and the nets that lost a reader to the sweep. The stages take the wires off no other net, but detailed routing rips up
-neighbours of these nets to clear the violations of its first pass (about
-1,000 on a first pass of this size), and sign-off counts those too. The
-first bound, 700, counted only the stages' own nets and was missed in run
-r10 at 732 (499 named by the stages, 233 neighbours), so the bound is now
-twice the stages' own count.
+Of the 254 gates, 133 are AND3 cells, 128 of them for the increment
+register (its input, the inverted reset and the inverted FREEZE), and 48 are
+buffers that synthesis puts on the fanout of the shared terms. The cones of
+``access_done`` and ``acknowledge`` add 13 gates and read no net that the
+other cones do not read. Twelve increment bits of each direction's tag
+events are constant 0, tied inside the tag tracker. Their new AND3 cells
+read the tie cells that the old AND2 cells read, so the sweep keeps those
+ties. The cells that the sweep removes are the old AND2 cones of the
+increment register, the old ``clear_counters``, STATUS, ID and handshake
+logic and their buffers.
+
+A net is rerouted when a pin on it is added, removed or moved: the 168 nets
+that the cones read, the changed D nets, the new nets, the clock, scan
+enable and scan data nets of the new flops, and the nets that lost a reader
+to the sweep. The stages take the wires off no other net, but detailed
+routing rips up neighbours of these nets to clear the violations of its
+first pass, and sign-off counts those too. The bound is 700 for the counter
+freeze and 20 for the handshake repair (its two D nets, the outputs of its
+13 gates and the nets that lose a reader), each with the same margin over
+the stages' own nets. It does not provide for the neighbours in full, so a
+run that rips up more than that margin misses it, and the miss is listed in
+the pending list with its count.
 
 Placement
 ---------

@@ -411,16 +411,22 @@ ECO 1 and release 1.3
 ---------------------
 
 Release 1.3 is the layout of release 1.2.1 with ECO 1, which adds the
-counter freeze of the interface's revision 2 (`ECO 1 <eco1.rst>`_). Only
-the APB register behaviour changes:
+counter freeze of the interface's revision 2 and mends the read data
+crossing of 1.2.1 (`ECO 1 <eco1.rst>`_). Only the APB register behaviour
+changes:
 
-================  ===========================  ==============================
-Register          Revision 1 (release 1.2.1)   Revision 2 (release 1.3)
-================  ===========================  ==============================
-ID                0x544C_0104                  0x544C_0204
-STATUS bit 1      reads 0                      FREEZE, through a synchronizer
-COMMAND bit 1     ignored                      written value becomes FREEZE
-================  ===========================  ==============================
+====================  ============================  ==============================
+Register              Revision 1 (release 1.2.1)    Revision 2 (release 1.3)
+====================  ============================  ==============================
+ID                    0x544C_0104                   0x544C_0204
+STATUS bit 1          reads 0                       FREEZE, through a synchronizer
+COMMAND bit 1         ignored                       written value becomes FREEZE
+TIME_LOW or counter   a core reset during the read  the value in the core cycle
+read across a core    can reload the read data      that took the access
+reset                 while APB loads it, so a
+                      normal completion can return
+                      a value that never existed
+====================  ============================  ==============================
 
 Software tells the revisions apart by ID bits [15:8]. Ports, pins, pin
 order, outline, the power grid, the clock trunk and every cell of 1.2.1

@@ -737,8 +737,10 @@ ts_clk domain has no reset.
        first or second apb_clk edge after the core domain next leaves
        reset is free
    * - core reset during such an access
-     - the access completes, either normally or with ``apb_pslverr``; which
-       one is free
+     - the access completes, either normally or with ``apb_pslverr``
+       (which one is free). In revision 2 a read that completes normally
+       returns the register's value in the core cycle in which the access
+       was taken, whatever the reset does afterwards
    * - APB reset
      - ``apb_pready`` is low from the third apb_clk edge after
        ``apb_rst_n`` falls until the APB domain leaves reset, and TIME_HIGH

@@ -447,7 +447,19 @@
      model.note_cycle(cycle, ts_count);
      check_core_outputs();
      drive_core_reset();
-@@ -534,6 +616,7 @@
+@@ -479,6 +561,11 @@
+   // With apb_chain set, an access ends in the setup phase of the next one, back to back
+   bit          apb_chain = 0;
+ 
++  longint      ready_cycle = -1;           // core cycle in which apb_pready last rose
++
++  always @(posedge apb_pready)
++    ready_cycle = cycle;
++
+   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data);
+     if (!(apb_psel && !apb_penable))
+       @(negedge apb_tick);
+@@ -534,6 +621,7 @@
          apb_chain = d < 1 || n < 15;
          apb_check(0, counter_address(d, n), 0, 0, model.counter[d][n], '1, CORE_ACCESS_LIMIT,
                    $sformatf("%s: counter %s of direction %s", what, counter_name(n), d ? "B" : "A"));
@@ -455,7 +467,16 @@
        end
      apb_chain = 0;
    endtask
-@@ -1743,6 +1826,15 @@
+@@ -1707,6 +1795,8 @@
+       wait_cycles(30);
+     end
+ 
++    reads_across_core_reset();
++
+     // APB reset during an access, with core traffic running
+     stim.install_all();
+     stim.traffic(120, 100, 1, 4);
+@@ -1743,6 +1833,154 @@
                "counter first after APB reset");
      stim.traffic(10);
      drain();
@@ -468,10 +489,149 @@
 +      for (int write = 0; write < 2; write++)
 +        access_after_core_reset(edge_number, write);
 +    freeze_across_core_reset();
++  endtask
++
++  // READS ACROSS A CORE RESET
++  // Returns a quarter into cycle target, or at once if that cycle has begun
++  task automatic wait_for_cycle(longint target);
++    while (cycle < target) begin
++      @(posedge core_tick);
++      #(core_period_ns / 4.0);
++    end
++  endtask
++
++  task automatic core_reset_in_cycle(longint start_cycle, int length);
++    wait_for_cycle(start_cycle);
++    core_reset_request = 1;
++    repeat (length) @(posedge core_tick);
++    core_reset_request = 0;
++  endtask
++
++  task automatic wait_core_ready();
++    while (!core_rst_n || core_ready_edges < 3)
++      @(posedge apb_tick);
++  endtask
++
++  // A read that completes normally returns the register as it was when the access was taken,
++  // in cycle A or A + 1. A counter still holds expected then if the reset starts in A - 2 or
++  // later, since the reset is synchronized first; an earlier reset may have cleared it.
++  task automatic read_with_core_reset(logic [11:0] address, logic [31:0] expected, bit with_reset, int offset,
++                                      output bit error, output int ready_offset);
++    longint      a;
++    logic [47:0] count_before;
++    logic [47:0] count_after;
++    logic [31:0] time_low;
++    logic [47:0] value;
++    string       register;
++    string       what;
++
++    register = "TIME_LOW";
++    if (address != TIME_LOW_ADDRESS)
++      register = $sformatf("FLITS of %s", address[9] ? "B" : "A");
++    what = $sformatf("%s read, core reset from A %s %0d", register, offset < 0 ? "-" : "+",
++                     offset < 0 ? -offset : offset);
++    if (!with_reset)
++      what = {register, " read without a reset"};
++
++    // access, reset and time base samples
++    plan_command(a);
++    fork
++      apb_access(0, address, 0);
++      if (with_reset)
++        core_reset_in_cycle(a + offset, 8);
++      begin
++        wait_for_cycle(a - 1);
++        count_before = ts_count;
++        wait_for_cycle(a + 2);
++        count_after = ts_count;
++      end
++    join
++    error = apb_last_error;
++    ready_offset = int'(ready_cycle - a);
++    time_low = apb_last_data;
++
++    // completion and read data
++    if (apb_last_cycles > CORE_ACCESS_LIMIT)
++      fail($sformatf("%s: answered after %0d access cycles, limit %0d", what, apb_last_cycles, CORE_ACCESS_LIMIT));
++    if (error) begin
++      if (apb_last_data != 0)
++        fail($sformatf("%s: failed with read data %h", what, apb_last_data));
++    end else if (address == TIME_LOW_ADDRESS) begin
++      apb_check(0, TIME_HIGH_ADDRESS, 0, 0, 0, 0, 1, {what, ": TIME_HIGH"});
++      value = {apb_last_data[15:0], time_low};
++      if (difference48(count_after, value) < 1 || difference48(count_before, value) > 4)
++        fail($sformatf("%s: timestamp %h outside ts count %h..%h of cycles A - 1 to A + 2 lagged by 1 to 4", what,
++                       value, count_before, count_after));
++    end else if (apb_last_data != expected && !(offset < -2 && apb_last_data == 0)) begin
++      fail($sformatf("%s: read %0d, expected %0d from cycle A", what, apb_last_data, expected));
++    end
++  endtask
++
++  // apb_prdata takes the core's read data without a synchronizer, so the data must hold from
++  // the acknowledge until the request falls, even when a core reset meets the access. The
++  // reset start is swept over every core cycle from eight before A, where the reset can fail
++  // the access, to three after the one in which apb_pready rises.
++  task automatic reads_across_core_reset();
++    int first;
++    int last;
++    int ready_offset;
++    int ready_low;
++    int ready_high;
++    int normal [2];
++    int errors [2];
++    bit error;
++
++    // span from a read without a reset
++    open_case("reads across a core reset");
++    wait_core_ready();
++    read_with_core_reset(TIME_LOW_ADDRESS, 0, 0, 0, error, ready_offset);
++    first = -8;
++    last = ready_offset + 3;
++    ready_low = ready_offset;
++    ready_high = ready_offset;
++    normal = '{0, 0};
++    errors = '{0, 0};
++
++    // reset start sweep
++    for (int offset = first; offset <= last; offset++) begin
++      for (int kind = 0; kind < 2; kind++) begin
++        int          d;
++        logic [11:0] address;
++        logic [31:0] expected;
++
++        wait_core_ready();
++        d = offset & 1;
++        address = TIME_LOW_ADDRESS;
++        expected = 0;
++        if (kind == 1) begin
++          stim.send(d, 4'd0);
++          drain();
++          address = counter_address(d, FLITS);
++          expected = model.counter[d][FLITS];
++          if (expected == 0)
++            fail("bench: FLITS is 0 before the reset");
++        end
++
++        read_with_core_reset(address, expected, 1, offset, error, ready_offset);
++        if (error) begin
++          errors[kind]++;
++        end else begin
++          normal[kind]++;
++          ready_low = ready_offset < ready_low ? ready_offset : ready_low;
++          ready_high = ready_offset > ready_high ? ready_offset : ready_high;
++        end
++      end
++    end
++
++    wait_core_ready();
++    $display("reads across a core reset: offsets %0d to %0d from A, apb_pready in A + %0d to A + %0d; %s", first,
++             last, ready_low, ready_high, $sformatf("TIME_LOW %0d normal %0d pslverr; FLITS %0d normal %0d pslverr",
++                                                    normal[0], errors[0], normal[1], errors[1]));
++    case_name = "";
    endtask
  
    // APB REGISTERS
-@@ -1840,7 +1932,6 @@
+@@ -1840,7 +2078,6 @@
      apb_check(0, counter_address(0, FLITS), 0, 0, model.counter[0][FLITS], '1, CORE_ACCESS_LIMIT,
                "FLITS after COMMAND with bit 0 low");
      apb_check(1, COMMAND_ADDRESS, 1, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND clear");
@@ -479,7 +639,7 @@
      check_counters("after COMMAND clear");
      counter_carries();
  
-@@ -1874,6 +1965,7 @@
+@@ -1874,6 +2111,7 @@
  
      stim.traffic(40, 100, 0, 4, 10);
      drain();
@@ -487,7 +647,7 @@
  
      // a core reset loses only the core side of the capture
      check_time("before core reset");
-@@ -1984,6 +2076,509 @@
+@@ -1984,6 +2222,509 @@
      scan_clock_on = 1;
    endtask
  
@@ -997,7 +1157,7 @@
    // MODEL COUNTEREXAMPLES
    // Each counterexample of the protocol models becomes one case here, next to the pipeline
    // corner cases that the models were built to explore.
-@@ -2388,7 +2983,10 @@
+@@ -2388,7 +3129,10 @@
      start();
  
      case (test_name)

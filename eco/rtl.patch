@@ -62,7 +62,25 @@
        hold_time  <= select_time_low;
        hold_index <= {apb_paddr[9], apb_paddr[5:2]};
      end
-@@ -212,12 +225,33 @@
+@@ -185,11 +198,13 @@
+ 
+   assign access_start = request_sync & ~acknowledge & ~access_done;
+ 
+-  // The read data is loaded one cycle before the acknowledge rises, and it
+-  // holds until the next access, which cannot start before the acknowledge
+-  // has fallen.
++  // The read data is loaded one cycle before the acknowledge rises and holds
++  // until the request has fallen, because the APB side loads it without a
++  // synchronizer. A core reset therefore clears the handshake only while the
++  // request is low: an access that the reset meets is taken once and keeps
++  // its acknowledge, and its read data is not loaded again.
+   always_ff @(posedge control_clk) begin
+-    if (rst) begin
++    if (rst & ~request_sync) begin
+       access_done <= 1'b0;
+       acknowledge <= 1'b0;
+     end else begin
+@@ -212,12 +227,33 @@
      end
    end
  
@@ -98,7 +116,7 @@
        increment <= '0;
      end else begin
        increment <= {count_b_inc, count_a_inc};
-@@ -227,14 +261,6 @@
+@@ -227,14 +263,6 @@
    // COUNTERS
    // The low four bits take the increment and the rest counts their carry.
    // The all-ones terms are AND trees, which synthesis keeps shallow.

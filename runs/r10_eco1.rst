@@ -42,9 +42,14 @@ that the run then had fixed.
   instance below a module instance that did not exist, and left those nets
   without parasitics), and the ``[frozen]`` except list of the cells that
   the sweep removes.
-- The first goal on rerouted nets, 700, was missed at 732: detailed
-  routing also rips up neighbours. The plan note now derives the bound from
-  that (1,000).
+- The goal on rerouted nets that the plan note derived before the run,
+  700, was missed at 732, because detailed routing also rips up
+  neighbours. The bound was then raised to 1,000 after the run, and the
+  SIGNOFF PASS below rests on that raised bound. Judged by the bound
+  derived before it, run r10 misses the goal on rerouted nets (732 against
+  700) and is not signed off on that item. The raised bound was withdrawn,
+  and the ECO with the read data repair is judged by bounds derived before
+  its own run (run r11).
 
 The stage's own lines
 ---------------------

@@ -62,13 +62,13 @@ reason = "the control region's reset, read by APB as STATUS bit 0 and to fail co
 scheme = "qualified"
 from = ["u_control.hold_index", "u_control.hold_time", "u_control.hold_clear"]
 to = ["u_control.core_read_data", "u_control.clear_counters"]
-reason = "access address and command held by APB from before the request until the acknowledge returns"
+reason = "access address and command held by APB from before the request rises until it falls, and read by the core side only while it takes the access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.core_read_data"]
 to = ["u_control.apb_prdata", "u_control.time_high"]
-reason = "read data held by the core side from before the acknowledge until the next request"
+reason = "read data held by the core side from before the acknowledge until the request falls, and loaded by APB after it sees the acknowledge; in this release a core reset during the access can reload it (fault R31 of the design review)"
 
 [[crossing]]
 scheme = "other"

@@ -21,7 +21,7 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 (counter freeze): each group below is named with its reason"
+reason = "ECO 1 (counter freeze and read data under core reset): each group below is named with its reason"
 except = [
   # Registers added by the patch, each on a clock leaf of its own domain
   # (clock_tree): the held write flag and FREEZE bit, the first-cycle flag,
@@ -86,11 +86,11 @@ max = 360
 figure = "cells_resized"
 max = 60
 
-# Nets rerouted: the 499 that the stages name, and the neighbours that
-# detailed routing rips up to clear its violations (233 in run r10)
+# Nets rerouted: 700 for the counter freeze and 20 for the handshake
+# repair, the stages' own nets with a margin for neighbours
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 720
 
 # POWER
 # The workload's 74% occupancy phase, at the slow corner of the targets.
@@ -148,13 +148,13 @@ reason = "the control region's reset, read by APB as STATUS bit 0 and to fail co
 scheme = "qualified"
 from = ["u_control.hold_index", "u_control.hold_time", "u_control.hold_clear", "u_control.hold_write", "u_control.hold_freeze"]
 to = ["u_control.core_read_data", "u_control.clear_counters", "u_control.freeze"]
-reason = "access address and command held by APB from before the request until the acknowledge returns"
+reason = "access address and command held by APB from before the request rises until it falls, and read by the core side only while it takes the access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.core_read_data"]
 to = ["u_control.apb_prdata", "u_control.time_high"]
-reason = "read data held by the core side from before the acknowledge until the next request"
+reason = "read data held by the core side from before the acknowledge until the request falls, through a core reset as well, and loaded by APB after it sees the acknowledge"
 
 [[crossing]]
 scheme = "other"
