@@ -58,25 +58,38 @@ $(ECO1_BUILD)/patch.tsv: $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v eco/cone_cop
 # own extraction and the shift SDC of the frozen flow's shift sessions.
 ECO1_SHIFT_HOLD_MARGIN := 5
 
+# A session that stops on DRT-1231 names the cell in its clear file, and is
+# run again with that cell's nets cleared; it fails when no cell was added.
+ECO1_CLEAR := $(ECO1_FLOW)/eco1_clear.txt
+ECO1_SHIFT_CLEAR := $(ECO1_FLOW)/eco1_shift_clear.txt
+
 $(ECO1_FLOW)/eco1_patched.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/final.sdc \
-		$(ECO1_BUILD)/patch.tsv eco/eco1.tcl flow/route.tcl
-	rm -f $@
+		$(ECO1_BUILD)/patch.tsv eco/eco1.tcl eco/route_clear.tcl flow/route.tcl
+	rm -f $@ $(ECO1_CLEAR)
 	mkdir -p $(ECO1_REPORTS)
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=eco1 \
-	  ECO_START=$(FLOW_BUILD)/eco.odb ECO_SDC=$(FLOW_BUILD)/final.sdc ECO_SPEF=$(FLOW_BUILD)/eco.spef \
-	  ECO_TABLE=$(abspath $(ECO1_BUILD)/patch.tsv) ECO_SCAN_IN=$(FLOW_REPORTS)/scan_chains.txt \
-	  ECO_SCAN_OUT=$(ECO1_REPORTS)/scan_chains.txt ECO_CELLS=$(ECO1_REPORTS)/eco1_cells.txt \
-	  ECO_OUTPUT=$@.partial
-	mv $@.partial $@
+	touch $(ECO1_CLEAR)
+	for attempt in 1 2 3 4 5; do \
+	  cleared=$$(wc -l < $(ECO1_CLEAR)); \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=eco1 \
+	    ECO_START=$(FLOW_BUILD)/eco.odb ECO_SDC=$(FLOW_BUILD)/final.sdc ECO_SPEF=$(FLOW_BUILD)/eco.spef \
+	    ECO_TABLE=$(abspath $(ECO1_BUILD)/patch.tsv) ECO_SCAN_IN=$(FLOW_REPORTS)/scan_chains.txt \
+	    ECO_SCAN_OUT=$(ECO1_REPORTS)/scan_chains.txt ECO_CELLS=$(ECO1_REPORTS)/eco1_cells.txt \
+	    ECO_CLEAR_FILE=$(ECO1_CLEAR) ECO_OUTPUT=$@.partial && mv $@.partial $@ && exit 0; \
+	  test $$(wc -l < $(ECO1_CLEAR)) -gt $$cleared || exit 1; \
+	done; exit 1
 
 $(ECO1_FLOW)/eco1.odb: $(ECO1_FLOW)/eco1_patched.odb $(ECO1_FLOW)/eco1_patched.spef $(SHIFT_SDC) \
-		eco/eco1_shift.tcl flow/route.tcl
-	rm -f $@
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_shift.tcl) RUN_LOG_NAME_STEM=eco1_shift \
-	  ECO_START=$(ECO1_FLOW)/eco1_patched.odb ECO_SDC=$(SHIFT_SDC) ECO_SPEF=$(ECO1_FLOW)/eco1_patched.spef \
-	  ECO_SHIFT_HOLD_MARGIN=$(ECO1_SHIFT_HOLD_MARGIN) ECO_CELLS=$(ECO1_REPORTS)/eco1_shift_cells.txt \
-	  ECO_OUTPUT=$@.partial
-	mv $@.partial $@
+		eco/eco1_shift.tcl eco/route_clear.tcl flow/route.tcl
+	rm -f $@ $(ECO1_SHIFT_CLEAR)
+	touch $(ECO1_SHIFT_CLEAR)
+	for attempt in 1 2 3 4 5; do \
+	  cleared=$$(wc -l < $(ECO1_SHIFT_CLEAR)); \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_shift.tcl) RUN_LOG_NAME_STEM=eco1_shift \
+	    ECO_START=$(ECO1_FLOW)/eco1_patched.odb ECO_SDC=$(SHIFT_SDC) ECO_SPEF=$(ECO1_FLOW)/eco1_patched.spef \
+	    ECO_SHIFT_HOLD_MARGIN=$(ECO1_SHIFT_HOLD_MARGIN) ECO_CELLS=$(ECO1_REPORTS)/eco1_shift_cells.txt \
+	    ECO_CLEAR_FILE=$(ECO1_SHIFT_CLEAR) ECO_OUTPUT=$@.partial && mv $@.partial $@ && exit 0; \
+	  test $$(wc -l < $(ECO1_SHIFT_CLEAR)) -gt $$cleared || exit 1; \
+	done; exit 1
 
 # Extraction with the platform's rules, as for the frozen ECO database
 $(ECO1_FLOW)/%.spef: $(ECO1_FLOW)/%.odb

@@ -6,6 +6,7 @@ read_sdc $::env(ECO_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/route.tcl
+source [file join [file dirname [file normalize [info script]]] route_clear.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -462,8 +463,9 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # Every net with an added, removed or moved pin loses its wires and is
-# routed again. No other net is touched.
-foreach name [dict keys $changed] {
+# routed again, and so does every net of a cell in the clear file. No other
+# net is touched.
+foreach name [concat [dict keys $changed] [cleared_cells]] {
   foreach iterm [[$block findInst $name] getITerms] {
     touch [$iterm getNet]
   }
@@ -486,7 +488,7 @@ dict for {name flag} $changed {
     incr moved
   }
 }
-utl::info FLW 1308 "[expr {[llength $drives] / 2}] registers take new cones, [llength $removed] cells removed, $new_cells cells added, $resized resized, $moved moved, [dict size $touched] nets rerouted"
+utl::info FLW 1308 "[expr {[llength $drives] / 2}] registers take new cones, [llength $removed] cells removed, $new_cells cells added, $resized resized, $moved moved, [llength [cleared_cells]] cleared, [dict size $touched] nets rerouted"
 set channel [open $::env(ECO_CELLS) w]
 foreach name [lsort $removed] {
   puts $channel "removed $name"
@@ -496,7 +498,7 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $channel
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt
+route_or_clear $::env(REPORTS_DIR)/eco1_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 
 # SUPPLIES

@@ -4,6 +4,7 @@ read_db $::env(ECO_START)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/route.tcl
+source [file join [file dirname [file normalize [info script]]] route_clear.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -60,7 +61,7 @@ report_tns -min
 
 # REROUTE
 set nets [dict create]
-foreach name [dict keys $changed] {
+foreach name [concat [dict keys $changed] [cleared_cells]] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -74,15 +75,15 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1321 "[dict size $changed] cells added or resized for shift hold, [dict size $nets] nets rerouted"
+utl::info FLW 1321 "[dict size $changed] cells added or resized for shift hold, [llength [cleared_cells]] cleared, [dict size $nets] nets rerouted"
 set channel [open $::env(ECO_CELLS) w]
 foreach name [lsort [dict keys $changed]] {
   puts $channel "changed $name"
 }
 close $channel
 global_route -end_incremental
-if {[dict size $changed] > 0} {
-  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco1_shift_route_drc.rpt
+if {[dict size $nets] > 0} {
+  route_or_clear $::env(REPORTS_DIR)/eco1_shift_route_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 
