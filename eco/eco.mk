@@ -60,14 +60,17 @@ ECO1_SHIFT_HOLD_MARGIN := 5
 
 # A session that stops on DRT-1231 names the cell in its clear file, and is
 # run again with that cell's nets cleared; it fails when no cell was added.
+# The first session starts from eco/eco1_clear.txt, the two timestamp
+# synchronizer flops on which it stopped in run r11, so that make does not
+# repeat those two stops.
 ECO1_CLEAR := $(ECO1_FLOW)/eco1_clear.txt
 ECO1_SHIFT_CLEAR := $(ECO1_FLOW)/eco1_shift_clear.txt
 
 $(ECO1_FLOW)/eco1_patched.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef $(FLOW_BUILD)/final.sdc \
-		$(ECO1_BUILD)/patch.tsv eco/eco1.tcl eco/route_clear.tcl flow/route.tcl
+		$(ECO1_BUILD)/patch.tsv eco/eco1.tcl eco/route_clear.tcl eco/eco1_clear.txt flow/route.tcl
 	rm -f $@ $(ECO1_CLEAR)
 	mkdir -p $(ECO1_REPORTS)
-	touch $(ECO1_CLEAR)
+	cp eco/eco1_clear.txt $(ECO1_CLEAR)
 	for attempt in 1 2 3 4 5; do \
 	  cleared=$$(wc -l < $(ECO1_CLEAR)); \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1.tcl) RUN_LOG_NAME_STEM=eco1 \
