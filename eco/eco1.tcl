@@ -463,12 +463,16 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # Every net with an added, removed or moved pin loses its wires and is
-# routed again, and so does every net of a cell in the clear file. No other
+# routed again, and so does every net that the clear file names. No other
 # net is touched.
-foreach name [concat [dict keys $changed] [cleared_cells]] {
+foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
     touch [$iterm getNet]
   }
+}
+set cleared [cleared_nets]
+foreach net $cleared {
+  touch $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -488,7 +492,7 @@ dict for {name flag} $changed {
     incr moved
   }
 }
-utl::info FLW 1308 "[expr {[llength $drives] / 2}] registers take new cones, [llength $removed] cells removed, $new_cells cells added, $resized resized, $moved moved, [llength [cleared_cells]] cleared, [dict size $touched] nets rerouted"
+utl::info FLW 1308 "[expr {[llength $drives] / 2}] registers take new cones, [llength $removed] cells removed, $new_cells cells added, $resized resized, $moved moved, [llength $cleared] cleared, [dict size $touched] nets rerouted"
 set channel [open $::env(ECO_CELLS) w]
 foreach name [lsort $removed] {
   puts $channel "removed $name"

@@ -61,7 +61,7 @@ report_tns -min
 
 # REROUTE
 set nets [dict create]
-foreach name [concat [dict keys $changed] [cleared_cells]] {
+foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -69,13 +69,17 @@ foreach name [concat [dict keys $changed] [cleared_cells]] {
     }
   }
 }
+set cleared [cleared_nets]
+foreach net $cleared {
+  dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1321 "[dict size $changed] cells added or resized for shift hold, [llength [cleared_cells]] cleared, [dict size $nets] nets rerouted"
+utl::info FLW 1321 "[dict size $changed] cells added or resized for shift hold, [llength $cleared] cleared, [dict size $nets] nets rerouted"
 set channel [open $::env(ECO_CELLS) w]
 foreach name [lsort [dict keys $changed]] {
   puts $channel "changed $name"
