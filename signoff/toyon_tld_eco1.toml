@@ -16,7 +16,7 @@ gds = "$flow/final.gds"
 # its stages remove, the registers that they add and the register that
 # changes clock are named below, as the check prints them, with the reason
 # of each group. The removed cells are those of the ECO stage's cell list
-# (eco1_cells.txt) of run r10. The gates and buffers that the stages add
+# (eco1_cells.txt) of run r11. The gates and buffers that the stages add
 # fail no kept item, and the goals below bound their count.
 [frozen]
 start = "build/flow/eco.odb"
@@ -27,7 +27,7 @@ except = [
   # (clock_tree): the held write flag and FREEZE bit, the first-cycle flag,
   # FREEZE and the two flops of its STATUS synchronizer
   "u_control.hold_write$_DFFE_PP_", "u_control.hold_freeze$_DFFE_PP_",
-  "u_control.access_taken$_DFF_P_", "u_control.freeze$_SDFFE_PP0P_",
+  "u_control.access_taken$_SDFF_PP0_", "u_control.freeze$_SDFFE_PP0P_",
   "u_control.u_freeze_sync.metastable$_DFF_P_", "u_control.u_freeze_sync.sync_out$_DFF_P_",
   # clear_counters moves from the control gate's leaf to the free core
   # clock (clock_tree), so that a clear acts in the first cycle of a write
@@ -74,6 +74,9 @@ except = [
   "u_control._07792_", "u_control._07793_", "u_control._07794_", "u_control._07795_",
   "u_control._07796_", "u_control._07810_", "u_control._07811_", "u_control._14090_",
   "u_control._14091_",
+  # Removed by the sweep: the old next-state logic of acknowledge and
+  # access_done, which the patch replaces with cones that read request_sync
+  "u_control._14024_", "u_control._14025_", "u_control._14026_",
 ]
 
 # ECO GOALS
