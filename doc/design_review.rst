@@ -397,7 +397,8 @@ The testbench runs and the four-state check are part of ``make ci``. The
 Murphi runs are made by ``make model`` outside CI, and each ``messages_no_*``
 run takes its rule out again and must fail. R7 is settled: the sign-off of
 run r09 measured 1.60% of static drop on VDD and 1.35% on VSS against the
-3% limit, and the pending list is empty.
+3% limit. The pending list holds one item, the ECO's own goal on
+rerouted nets.
 
 Setup slack of the risk paths on the routed, extracted layout at SS (run
 r09's sign-off parasitics, ``make risk-paths``):

@@ -430,12 +430,13 @@ reset                 while APB loads it, so a
 
 Software tells the revisions apart by ID bits [15:8]. Ports, pins, pin
 order, outline, the power grid, the clock trunk and every cell of 1.2.1
-stay where they were. In run r10 the ECO added 280 cells (6 flops, 241
-gates, 33 repair buffers) and removed 147, none was resized or moved, and
-732 nets were rerouted, all wiring of the ECO's cells on M2 to M6 (none on
-M1, M7, M8 or M9). Every added and removed cell lies in ``u_control`` but
-one removed top-level hold buffer. The run record of the ECO
-(``runs/r10_eco1.rst``) gives the lists and the wiring by layer. The views of 1.3 come from the ECO's
+stay where they were. In run r11 the ECO added 292 cells (6 flops, 254
+gates, 32 repair buffers) and removed 150, none was resized or moved, and
+785 nets were rerouted, all wiring of the ECO's cells on M2 to M7 (3 um on
+M7, none on M1, M8 or M9). Every added and removed cell lies in
+``u_control`` but one removed top-level hold buffer and the repair
+buffers. The run records of the ECO (``runs/r10_eco1.rst``,
+``runs/r11_eco1.rst``) give the lists and the wiring by layer. The views of 1.3 come from the ECO's
 database (``make eco1-views``) and replace those of 1.2.1 at the chip.
 
 The six new flops join the chains of their clocks, so two chains grow in
@@ -459,7 +460,8 @@ What the block does not guarantee
 - Sign-off of any layout other than run r09's, whose ``make signoff`` from
   a clean checkout gave SIGNOFF PASS with every check of our own. Release
   1.2.1 hands off r09's views, which equal r08's.
-- Sign-off of the ECO 1 layout of release 1.3 from a clean checkout. Run
-  r10 built it on r09's databases in a working checkout, where the sign-off
-  command and every check of our own passed on it, but no ``make signoff``
-  has yet built and checked it from a clean checkout.
+- Sign-off of the ECO 1 layout of release 1.3. In run r11 the sign-off
+  command passed every check on it but the ECO's own goal on rerouted
+  nets (785 against 720), every check of our own passed, and no
+  ``make signoff`` has yet built and checked it from a clean checkout of
+  one commit.

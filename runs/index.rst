@@ -17,7 +17,8 @@ r06    2026-12-23  GDS, sign-off   +37       0         +14       0         0    
 r07    2026-12-23  GDS, sign-off   +37       0         +14       0         0      62,162      8,550 (10,797 with macros)
 r08    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 r09    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
-r10    2026-12-24  ECO 1, sign-off +10       0         +10       0         0      62,185      8,554 (10,801 with macros)
+r10    2026-12-24  ECO, sign-off   +10       0         +10       0         0      62,185      8,554 (10,801 with macros)
+r11    2026-12-25  ECO, sign-off   +10       0         +10       0         0      62,194      8,554 (10,801 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -70,7 +71,13 @@ Records:
 - `r10 <r10_eco1.rst>`_: ECO 1 (counter freeze) built on r09's databases
   in a working checkout, with the sign-off command on the ECO's
   configuration, every check of our own and the views of the ECO. Not a
-  ``make signoff`` from a clean checkout.
+  ``make signoff`` from a clean checkout. Its goal on rerouted nets was
+  missed (732 against 700).
+- `r11 <r11_eco1.rst>`_: ECO 1 with the read data repair, the stage's
+  DRT-1231 stops and the cleared column, and ``make signoff`` at 856debd in
+  a clone whose flow and ECO stages were built at earlier commits with the
+  same inputs: SIGNOFF PASS on the frozen design, SIGNOFF OPEN on the ECO
+  (rerouted nets 785 against 720).
 
 CI time
 -------

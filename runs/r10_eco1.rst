@@ -106,7 +106,7 @@ Before and after
 ----------------
 
 =========================================  ==================  ==================
-Target                                     r09 (release 1.2.1)  r10 (ECO 1)
+Target                                     r09, release 1.2.1   r10 (ECO 1)
 =========================================  ==================  ==================
 Setup slack at SS, func                    +10.6 ps            +10.0 ps
 Hold slack at FF / SS, func                +12.0 / +21.8 ps    +10.1 / +21.7 ps

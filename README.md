@@ -49,54 +49,69 @@ and r07, whose clones had no lock beside them, so their counts (27 in
 
 Release 1.3 will be the layout of 1.2.1 plus ECO 1, which adds the counter
 freeze of the interface's revision 2 (COMMAND bit 1, STATUS bit 1, ID
-0x544C_0204). The frozen design's RTL, bench, model, constraints and flow
-stay as in 1.2.1, so make still builds 1.2.1's database. The change is in
-`eco/`: patches to the RTL, model, bench and `design.json`, the patch
-table generator `eco/cone_copy.py`, and the stages `eco/eco1.tcl` (the
-changed registers' cones copied into the routed database, placed with
-every old cell locked, functional repair and incremental routing) and
-`eco/eco1_shift.tcl` (shift hold). The plan note is `doc/eco1.rst`, its
-sign-off configuration `signoff/toyon_tld_eco1.toml`.
+0x544C_0204) and mends the read data crossing of 1.2.1 (R31), so that a
+core reset during a TIME_LOW or counter read no longer changes the read
+data while the APB side loads it. The frozen design's RTL, bench, model,
+constraints and flow stay as in 1.2.1, so make still builds 1.2.1's
+database. The change is in `eco/`: patches to the RTL, model, bench and
+`design.json`, the patch table generator `eco/cone_copy.py`, and the stages
+`eco/eco1.tcl` (the changed registers' cones copied into the routed
+database, placed with every old cell locked, functional repair and
+incremental routing) and `eco/eco1_shift.tcl` (shift hold), which clear
+ahead of routing the nets of `eco/eco1_clear.txt` (`eco/route_clear.tcl`).
+The plan note is `doc/eco1.rst`, its sign-off configuration
+`signoff/toyon_tld_eco1.toml`.
 
 `runs/eco1/layout.png` is the ECO's routed layout, drawn the same way from
 its stream.
 
-**Status of 1.3: not released, not signed off.** Run r10 built the ECO on
-run r09's databases in this checkout and ran the sign-off command on it
-(`runs/r10_eco1.rst`); it is not a `make signoff` from a clean checkout,
-which release 1.3 needs and which has not yet run. ECO 1 in run r10:
+**Status of 1.3: not released, not signed off.** Run r11
+(`runs/r11_eco1.rst`) ran `make signoff` at commit 856debd in a clone
+whose frozen flow and ECO stages make had built at earlier commits with
+the same inputs, so it is not yet the one run from a clean checkout that
+release 1.3 needs. The frozen design gave SIGNOFF PASS, 28 passed, with
+run r09's figures. The ECO's configuration gave SIGNOFF OPEN: every check
+passed but the ECO's own goal on rerouted nets, 785 against the 720 that
+the plan note derived before the run, which stands in `signoff/pending`.
+Every check of our own and the ECO's views passed. ECO 1 in run r11:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r10, patched bench, workload |
-| Latency, last beat to last record | at most 14 cycles | 12 | r10, patched bench, workload |
-| Latency results dropped at 74% occupancy | 0 | 0 | r10, patched bench, workload |
-| Setup slack at SS, func | at least 0 | +10.0 ps | r10 |
-| Hold slack at FF / SS, func | at least 0 | +10.1 / +21.7 ps (estimate) | r10 |
-| Hold slack in shift, SS / FF | at least 0 | +4.0 / +8.1 ps | r10 |
-| core_clk insertion delay at SS | at most 350 ps | 324.7 ps | r10, trunk report on eco1.odb |
-| Skew, SS / FF | at most 80 ps | 69.4 / 38.3 ps over 10,253 sinks | r10, trunk report on eco1.odb |
-| Trunk arrival window, SS / FF | at most 30 ps | 16.0 / 13.0 ps | r10, trunk report on eco1.odb |
-| Core flops behind a regional gate | at least 85% | 87.9% of 10,237 | r10 |
-| SLVT share | at most 28% | 15.7% | r10 |
-| Static IR drop, VDD | at most 3% | 1.60% (estimate) | r10 |
-| Cells added, removed, resized / nets rerouted | at most 360, -, 60 / 1,000 | 280, 147, 0 / 732 | r10 |
-| DRC and LVS | clean | pass | r10 |
+| Throughput, cycles per flit per direction | at most 4.02 | 4.006 | r11, patched bench, workload |
+| Latency, last beat to last record | at most 14 cycles | 12 | r11, patched bench, workload |
+| Latency results dropped at 74% occupancy | 0 | 0 | r11, patched bench, workload |
+| Setup slack at SS, func | at least 0 | +10.0 ps | r11 |
+| Hold slack at FF / SS, func | at least 0 | +9.9 / +21.6 ps (estimate) | r11 |
+| Hold slack in shift, SS / FF | at least 0 | +6.6 / +8.8 ps | r11 |
+| core_clk insertion delay at SS | at most 350 ps | 324.9 ps | r11, trunk report on eco1.odb |
+| Skew, SS / FF | at most 80 ps | 69.4 / 38.3 ps over 10,253 sinks | r11, trunk report on eco1.odb |
+| Trunk arrival window, SS / FF | at most 30 ps | 16.2 / 13.2 ps | r11, trunk report on eco1.odb |
+| Core flops behind a regional gate | at least 85% | 87.9% of 10,237 | r11 |
+| SLVT share | at most 28% | 15.7% | r11 |
+| Static IR drop, VDD | at most 3% | 1.60% (estimate) | r11 |
+| Cells added, removed, resized / nets rerouted | at most 360, -, 60 / 720 | 292, 150, 0 / 785 (missed) | r11 |
+| DRC and LVS | clean | pass | r11 |
 
 Open for 1.3:
 
-- `make signoff` from a clean checkout with ECO 1 has not run, so 1.3 is
-  neither released nor signed off, and `runs/r10_eco1.rst` is a run in a
-  working checkout on r09's databases.
-- The ECO's own goal on rerouted nets was first set at 700 and missed at
-  732, because detailed routing rips up neighbours; the plan note derives
-  the bound of 1,000 that stands now.
-- The ECO bench does not time exactly a COMMAND write whose request waits
-  for the previous handshake, does not exercise the silicon case of cycle
-  A one cycle late, and has no boundary test of the parity counters.
-- The six known mutants survive on the patched RTL as on 1.2.1; the one
-  mutant drawn in the new FREEZE logic is caught.
+- The goal on rerouted nets is missed (785 against 720). The stages name
+  584 nets, 72 of them D nets that the stage clears ahead of routing
+  because the router stopped three times on DRT-1231 in that column, and
+  detailed routing rips up 201 neighbours. ECO 1 is not signed off on
+  this item.
+- No `make signoff` from a clean checkout of one commit has run with the
+  ECO, so 1.3 is not released.
+- The test of the read data repair cannot see the fault at every reset
+  offset (`runs/r11_eco1.rst`), and the ECO bench does not time exactly a
+  COMMAND write whose request waits for the previous handshake, does not
+  exercise the silicon case of cycle A one cycle late, and has no boundary
+  test of the parity counters.
+- Seven mutants survive on the patched RTL: the six of 1.2.1 and
+  `u_enable.tag_enable` stuck at 0 in the tag region's recent term, drawn
+  for the first time in run r11, which has no better test yet.
+- The ECO's wiring reaches M7 (3 um), where run r10's stayed on M2 to M6.
 
+## Targets and results
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -147,6 +162,12 @@ the integration notes).
 
 Open items, none of which fails a limit:
 
+- Release 1.2.1 has a fault in the read data crossing (R31 of the design
+  review): a core reset that starts during a TIME_LOW or counter read, after
+  the core side's acknowledge, makes the core side take the access again
+  and reload the read data while the APB side loads it without a
+  synchronizer, so a read that completes normally can return a value that
+  never existed. ECO 1 mends it for release 1.3.
 - Setup at SS is +10.6 ps, 26.5 ps less than r07's, on the flit unpack's
   `beat_valid` to `pass_header` paths of direction A.
 - Shift hold at SS is +4.3 ps (`control_rst` to the core reset
@@ -174,7 +195,7 @@ Open items, none of which fails a limit:
 | `scripts/` | checks and reports of our own |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (`interface.rst`, `plan.rst`), review, integration notes |
-| `eco/` | ECO 1: patches to the frozen sources, patch table generator, ECO stages, make targets |
+| `eco/` | ECO 1: patches to the frozen sources, patch table generator, ECO stages, clear list, make targets |
 | `runs/` | run table, run records, layout pictures |
 
 ## Hand-off views
@@ -221,15 +242,15 @@ with the named cell's nets cleared. Run r09 took 3 h 16 min at 8 threads:
 half an hour, and 26 min in the ECO round, which routed clean at its first
 attempt) and 47 min for the sign-off command, the checks, the views and the
 layout picture. Run r08 of the same flow took 3 h 6 min alone.
-`make signoff` then builds ECO 1 on the frozen ECO round's database (the
-stages run beside the frozen design's sign-off run and checks) and runs
-`make eco1-signoff`: the sign-off command on
+`make signoff` also builds ECO 1 on the frozen ECO round's database and
+then runs `make eco1-signoff`, both beside the frozen design's sign-off
+run and checks: the sign-off command on
 `signoff/toyon_tld_eco1.toml` with `--record`, the checks of our own on
 the ECO's database (`make eco1-own`), its views and their check (`make
 eco1-views`) and its layout picture (`runs/eco1/`). A stop of an ECO stage
-fails `make signoff`. No `make signoff` with the ECO has run yet; its
-length is not known, and the ECO stages alone took about 50 minutes in run
-r10.
+fails `make signoff`. In run r11, with the flow and the ECO stages
+already built, `make signoff` took 40 minutes; the ECO stages take about
+45 minutes, and the frozen flow 2 h 34 min at 8 threads.
 `make model` runs the Murphi models (outside CI; it needs the Debian package
 rumur).
 
