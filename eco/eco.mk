@@ -58,11 +58,13 @@ $(ECO1_BUILD)/patch.tsv: $(FLOW_BUILD)/synth.v $(ECO1_FLOW)/synth.v eco/cone_cop
 # own extraction and the shift SDC of the frozen flow's shift sessions.
 ECO1_SHIFT_HOLD_MARGIN := 5
 
-# A session that stops on DRT-1231 names the cell in its clear file, and is
-# run again with that cell's nets cleared; it fails when no cell was added.
-# The first session starts from eco/eco1_clear.txt, the two timestamp
-# synchronizer flops on which it stopped in run r11, so that make does not
-# repeat those two stops.
+# A session that stops on DRT-1231 writes the pin to its clear file and is
+# run again; it fails when no pin was added. Before routing, each session
+# clears the net of every named pin and of the same pin on every cell of
+# that pin's master in its column (eco/route_clear.tcl). The first session
+# starts from eco/eco1_clear.txt, which names three D pins of u_ts_sync
+# (group_suffix[35], group_suffix[38] and timestamp[41]); the shift session
+# starts from an empty file.
 ECO1_CLEAR := $(ECO1_FLOW)/eco1_clear.txt
 ECO1_SHIFT_CLEAR := $(ECO1_FLOW)/eco1_shift_clear.txt
 

@@ -112,7 +112,6 @@ Open for 1.3:
 - The ECO's wiring reaches M7 (3 um), where run r10's stayed on M2 to M6.
 
 ## Targets and results
-## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
