@@ -749,3 +749,50 @@ ts_clk domain has no reset.
    * - end of an APB reset
      - an access whose setup phase is in the first apb_clk cycle after
        ``apb_rst_n`` has been sampled high three times completes normally
+
+D below 4
+---------
+
+The block is built with D = 4, and ID bits [7:0] give D. A build with D = 2
+or 3 decodes at most D headers of a flit at once, and the rules above change
+only for a transaction flit with more than D headers to decode (of the at
+most four that are decoded). Such a flit, with cycle 0 at c and n headers to
+decode, takes two passes:
+
+- Headers 0 to D - 1 are decoded as above.
+- Headers D to n - 1 are decoded four cycles later, as if they were headers
+  0 to n - D - 1 of a flit with cycle 0 at c + 4 that carries the same stamp
+  and sequence number. Header i acts on its tag table in cycle
+  c + 7 + i - D, and its record, its result and its UNRESOLVED and
+  CACHE_PARITY count cycles are those of that later flit. Without bank
+  contention its record leaves in cycle c + 13 + i - D.
+- The other counters count all n headers in cycle c + 3, as with D = 4.
+- Records leave in header order, and the cache gives each header the outcome
+  of header order, so a lookup in the second pass sees the installs of the
+  first.
+
+The second pass holds the decoders until cycle c + 9, which changes three
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - the flit has more than four marked slots
+     - its cache clear takes effect after its second pass, and the table
+       clear acts in cycle c + 11
+   * - framing error whose offending beat (or first cycle with
+       ``flit_x_valid`` low) is at the port in cycle c + 1 to c + 4
+     - counted as usual; its cache clear takes effect after the second
+       pass, and the table clear acts in cycle c + 11
+   * - a whole flit whose cycle 0 is c + 4 to c + 7
+     - dropped: no records and no tag events. It is counted in FLITS, each
+       of its marked slots is counted in DROPPED_HEADERS, and a reserved
+       type or more than four marked slots counts one format error. Its
+       sequence number is checked and counted as for a decoded flit. The
+       cache is cleared, and the table clear acts in its own cycle 0 plus 7
+
+A flit whose cycle 0 is c + 8 or later is decoded as usual. Flits with at
+most D headers, one every four cycles, therefore keep the full rate, and a
+flit with more than D headers needs the next four-cycle slot to be empty.
