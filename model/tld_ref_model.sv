@@ -87,6 +87,7 @@ package tld_ref_model;
 
   class tld_model;
     int           flip_row;             // macro row whose reads have bit 0 inverted, -1 for none
+    int           decoders = 4;         // D, header decoders per direction
 
     logic [31:0]  counter [2][16];
     logic [31:0]  counter_history [HISTORY][2][16];
@@ -109,6 +110,7 @@ package tld_ref_model;
     bit            sequence_known [2];
     logic [7:0]    last_sequence [2];
     int            flit_count [2];
+    longint        two_pass_cycle0 [2]; // cycle 0 of the last flit decoded in two passes
 
     bit           in_reset;
     longint       decode_from;
@@ -170,6 +172,7 @@ package tld_ref_model;
         wait_first[d] = 1;
         sequence_known[d] = 0;
         last_sequence[d] = '0;
+        two_pass_cycle0[d] = -100;
         events[d].delete();
       end
     endfunction
@@ -231,9 +234,13 @@ package tld_ref_model;
 
     // FRAMING
     // cycle is the cycle of the offending beat, or the first cycle with valid low
+    // While a second pass is due its clear waits until the decoders are free in c + 11
     function void framing_error(int d, longint cycle);
       counter[d][FRAMING_ERRORS]++;
-      lose_headers(d, cycle + 6);
+      if (cycle > two_pass_cycle0[d] && cycle <= two_pass_cycle0[d] + 4)
+        lose_headers(d, two_pass_cycle0[d] + 11);
+      else
+        lose_headers(d, cycle + 6);
       sequence_known[d] = 0;
     endfunction
 
@@ -280,9 +287,11 @@ package tld_ref_model;
       logic [15:0]  map;
       int           slots [$];
       int           decoded;
-      int           lookups [2];
+      int           lookups [2][2];
       bit           installed_here [256];
+      bit           two_pass;
       tld_flit      f;
+      tld_flit      passes [2];
 
       control = beats[d][127:0];
       flit_type = control[3:0];
@@ -317,6 +326,19 @@ package tld_ref_model;
       sequence_known[d] = 1;
       last_sequence[d] = sequence_number;
 
+      for (int s = 1; s < 16; s++)
+        if (map[s] && flit_type == 4'd1)
+          slots.push_back(s);
+
+      // A whole flit that ends while a second pass holds the decoders is dropped
+      if (cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7) begin
+        counter[d][DROPPED_HEADERS] += slots.size();
+        if (flit_type > 4'd1 || slots.size() > 4)
+          counter[d][FORMAT_ERRORS]++;
+        lose_headers(d, cycle + 7);
+        return;
+      end
+
       if (flit_type == 4'd0)
         return;
       if (flit_type != 4'd1) begin
@@ -325,26 +347,35 @@ package tld_ref_model;
         return;
       end
 
-      for (int s = 1; s < 16; s++)
-        if (map[s])
-          slots.push_back(s);
       decoded = (slots.size() > 4) ? 4 : slots.size();
       if (slots.size() > 4) begin
         counter[d][FORMAT_ERRORS]++;
         counter[d][DROPPED_HEADERS] += slots.size() - 4;
       end
 
-      lookups[0] = 0;
-      lookups[1] = 0;
-      foreach (installed_here[i])
-        installed_here[i] = 0;
-      f.records = decoded;
+      // Headers from D on are decoded as the first headers of a flit four cycles later
+      two_pass = decoded > decoders;
+      passes[0] = f;
+      passes[1] = f;
+      if (two_pass) begin
+        two_pass_cycle0[d] = cycle;
+        passes[1] = second_pass(f);
+        f.records = decoders;
+        passes[1].records = decoded - decoders;
+      end else begin
+        f.records = decoded;
+      end
+
+      foreach (lookups[p, b])
+        lookups[p][b] = 0;
 
       for (int i = 0; i < decoded; i++) begin
         logic [127:0] header;
         logic [5:0]   stream;
         logic [1:0]   entry;
         logic [7:0]   index;
+        int           pass;
+        longint       event_cycle;
         tld_record    r;
         tld_tag_event e;
 
@@ -352,9 +383,16 @@ package tld_ref_model;
         stream = header[15:10];
         entry = header[34:33];
         index = {stream, entry};
+        pass = i >= decoders;
+        event_cycle = pass ? cycle + 7 + i - decoders : cycle + 3 + i;
+
+        // The second pass reads the macro, so only an install of its own pass is forwarded
+        if (i == 0 || i == decoders)
+          foreach (installed_here[k])
+            installed_here[k] = 0;
 
         r = new;
-        r.flit = f;
+        r.flit = passes[pass];
         r.header = i;
         r.data = '0;
         r.care = '1;
@@ -376,7 +414,7 @@ package tld_ref_model;
               r.data[255:252] = 4'b0001;
             end else begin
               counter[d][LOOKUPS]++;
-              lookups[stream[0]]++;
+              lookups[pass][stream[0]]++;
               if (!cache_valid[d][index]) begin
                 counter[d][UNRESOLVED]++;
                 r.data[191:128] = {48'd0, header[79:64]};
@@ -391,23 +429,23 @@ package tld_ref_model;
               end
             end
             e = new;
-            e.cycle = cycle + 3 + i;
+            e.cycle = event_cycle;
             e.request = 1;
             e.tag = header[23:16];
             e.stream = stream;
             e.opcode = header[9:2];
-            e.flit = f;
+            e.flit = passes[pass];
             events[d].push_back(e);
           end
           2'd2: begin
             counter[d][RESPONSES]++;
             e = new;
-            e.cycle = cycle + 3 + i;
+            e.cycle = event_cycle;
             e.request = 0;
             e.tag = header[23:16];
             e.stream = '0;
             e.opcode = header[9:2];
-            e.flit = f;
+            e.flit = passes[pass];
             events[d].push_back(e);
           end
           default: begin
@@ -418,9 +456,31 @@ package tld_ref_model;
         records[d].push_back(r);
       end
 
-      f.contended = (lookups[0] > 2) || (lookups[1] > 2);
+      f.contended = (lookups[0][0] > 2) || (lookups[0][1] > 2);
+      if (two_pass)
+        passes[1].contended = (lookups[1][0] > 2) || (lookups[1][1] > 2);
       if (slots.size() > 4)
-        lose_headers(d, cycle + 7);
+        lose_headers(d, two_pass ? cycle + 11 : cycle + 7);
+    endfunction
+
+    // The second pass keeps the flit's stamp and sequence number, so it is checked as a flit
+    // of its own, with cycle 0 four cycles later
+    function tld_flit second_pass(tld_flit f);
+      tld_flit g;
+      g = new;
+      g.direction = f.direction;
+      g.number = f.number;
+      g.beat0_cycle = f.beat0_cycle;
+      g.cycle0 = f.cycle0 + 4;
+      g.time_early = f.time_early;
+      g.time_late = f.time_late;
+      g.records = 0;
+      g.records_seen = 0;
+      g.stamp_known = 0;
+      g.lost = 0;
+      g.contended = 0;
+      g.last_record_cycle = -1;
+      return g;
     endfunction
 
     function bit cache_row_faulty(logic [5:0] stream, logic [1:0] entry);

@@ -2378,6 +2378,371 @@ module toyon_tld_tb;
     drain();
   endtask
 
+  // SECOND DECODE PASS
+  // Built with D below 4, a flit with more than D headers is decoded in two passes, and the
+  // next four-cycle slot of its direction must stay empty. The flits of these cases are one
+  // slot apart unless a case places the next one on purpose.
+  int second_pass_tags = 0;
+
+  // Tags from 8'hE0 on belong to the filler headers
+  function automatic int next_tag();
+    if (second_pass_tags >= 8'hE0)
+      fail("bench: the second-pass cases ran out of tags");
+    return second_pass_tags++;
+  endfunction
+
+  task automatic send_alone(int d);
+    stim.send(d);
+    stim.idle(d, 4);
+  endtask
+
+  // Every rule of these cases names counters, so all of them are read
+  task automatic close_counted_case();
+    settle_expectations();
+    check_counters("end of case");
+    case_name = "";
+  endtask
+
+  task automatic test_second_pass();
+    int decoders;
+
+    apb_check(0, ID_ADDRESS, 0, 0, ID_VALUE, 32'hFFFF_FF00, 1, "ID");
+    decoders = int'(apb_last_data[7:0]);
+    if (decoders == 4) begin
+      fail("ID gives D = 4, and this test needs a build with D below 4");
+      return;
+    end
+    if (decoders < 2 || decoders > 3) begin
+      fail($sformatf("ID gives D = %0d, expected 2 or 3", decoders));
+      return;
+    end
+    model.decoders = decoders;
+    $display("second pass at D = %0d", decoders);
+
+    // first flits, unchecked
+    for (int d = 0; d < 2; d++) begin
+      stim.headers[d].push_back(stim.filler());
+      send_alone(d);
+    end
+    stim.align();
+    drain();
+
+    for (int d = 0; d < 2; d++)
+      headers_across_passes(d);
+    for (int d = 0; d < 2; d++)
+      over_marked_second_pass(d);
+    for (int d = 0; d < 2; d++)
+      for (int spacing = 4; spacing <= 8; spacing++)
+        flit_during_second_pass(d, spacing);
+    for (int d = 0; d < 2; d++)
+      for (int offset = 1; offset <= 4; offset++)
+        framing_during_second_pass(d, offset);
+  endtask
+
+  // A four- and a three-header flit on x, eight cycles apart, then responses on y to the
+  // requests of both passes
+  task automatic headers_across_passes(int x);
+    int           y;
+    logic [63:0]  address [3];
+    logic [127:0] first [4];
+    logic [127:0] second [3];
+    int           tag [7];
+
+    y = 1 - x;
+    open_case($sformatf("second pass, installs and lookups across passes on %s", x ? "B" : "A"));
+    foreach (address[i])
+      address[i] = stim.random64();
+    foreach (tag[i])
+      tag[i] = next_tag();
+
+    first[0] = stim.install(10, 1, address[0], tag[0]);
+    first[1] = stim.install(12, 2, address[1], tag[1]);
+    first[2] = stim.lookup(10, 1, tag[2]);
+    first[3] = stim.install(14, 3, address[2], tag[3]);
+    second[0] = stim.lookup(14, 3, tag[4]);
+    second[1] = stim.lookup(12, 2, tag[5]);
+    second[2] = stim.lookup(16, 0, tag[6]);
+    foreach (first[i])
+      stim.headers[x].push_back(first[i]);
+    send_alone(x);
+    foreach (second[i])
+      stim.headers[x].push_back(second[i]);
+    send_alone(x);
+    expect_record(x, first[0], 4'b0001, "install in the first pass", 1, address[0]);
+    expect_record(x, first[1], 4'b0001, "install in the first pass", 1, address[1]);
+    expect_record(x, first[2], 4'b0001, "lookup in the second pass of a first-pass install", 1,
+                  {address[0][63:16], first[2][79:64]});
+    expect_record(x, first[3], 4'b0001, "install in the second pass", 1, address[2]);
+    expect_record(x, second[0], 4'b0001, "lookup of a second-pass install by the next flit", 1,
+                  {address[2][63:16], second[0][79:64]});
+    expect_record(x, second[1], 4'b0001, "lookup in the next flit", 1, {address[1][63:16], second[1][79:64]});
+    expect_record(x, second[2], 4'b0100, "lookup of an entry never installed", 1, {48'd0, second[2][79:64]});
+    stim.align();
+    settle_expectations();
+
+    // the second pass of y answers the second passes of x
+    stim.headers[y].push_back(stim.response(tag[0]));
+    stim.headers[y].push_back(stim.response(tag[5]));
+    stim.headers[y].push_back(stim.response(tag[2]));
+    stim.headers[y].push_back(stim.response(tag[3]));
+    send_alone(y);
+    stim.headers[y].push_back(stim.response(tag[6]));
+    stim.headers[y].push_back(stim.response(tag[4]));
+    stim.headers[y].push_back(stim.response(tag[1]));
+    send_alone(y);
+    expect_result(y, tag[0], 1, "response to a first-pass request", first[0]);
+    expect_result(y, tag[5], 1, "response to a first-pass request", second[1]);
+    expect_result(y, tag[2], 1, "second-pass response to a second-pass request", first[2]);
+    expect_result(y, tag[3], 1, "second-pass response to a second-pass request", first[3]);
+    expect_result(y, tag[6], 1, "response to a second-pass request", second[2]);
+    expect_result(y, tag[4], 1, "response to a first-pass request", second[0]);
+    expect_result(y, tag[1], 1, "second-pass response to a first-pass request", first[1]);
+    close_counted_case();
+  endtask
+
+  // An over-marked flit on x in cycle c holds its cache clear until after its second pass,
+  // and clears table y in c + 11. Requests on y act in c + 10 and c + 11.
+  task automatic over_marked_second_pass(int x);
+    int           y;
+    logic [63:0]  address;
+    logic [127:0] earlier_install;
+    logic [127:0] flit [6];
+    logic [127:0] later_lookup;
+    logic [127:0] cleared_request;
+    logic [127:0] kept_request;
+    int           tag [8];
+
+    y = 1 - x;
+    open_case($sformatf("second pass of an over-marked flit on %s", x ? "B" : "A"));
+    address = stim.random64();
+    foreach (tag[i])
+      tag[i] = next_tag();
+    earlier_install = stim.install(20, 2, address, tag[0]);
+    stim.headers[x].push_back(earlier_install);
+    send_alone(x);
+    stim.align();
+
+    flit[0] = stim.install(21, 0, stim.random64(), tag[1]);
+    flit[1] = stim.lookup(21, 0, tag[2]);
+    flit[2] = stim.lookup(20, 2, tag[3]);
+    flit[3] = stim.request(22, tag[4], 1, 1, stim.random64());
+    flit[4] = stim.install(20, 2, stim.random64(), tag[5]);
+    flit[5] = stim.filler();
+    foreach (flit[i])
+      stim.headers[x].push_back(flit[i]);
+    send_alone(x);
+    cleared_request = stim.request(23, tag[6], 1, 3, stim.random64());
+    kept_request = stim.request(24, tag[7], 1, 3, stim.random64());
+    stim.idle(y, 7);
+    stim.headers[y].push_back(cleared_request);
+    stim.headers[y].push_back(kept_request);
+    send_alone(y);
+    expect_record(x, flit[2], 4'b0001, "lookup held ahead of the clear", 1, {address[63:16], flit[2][79:64]});
+    expect_record(x, flit[3], 4'b0001, "request in the second pass", 1, flit[3][127:64]);
+    stim.align();
+    settle_expectations();
+
+    // the fifth and sixth slots were never decoded, and x's loss leaves table x alone
+    later_lookup = stim.lookup(20, 2, next_tag());
+    stim.headers[x].push_back(later_lookup);
+    stim.headers[x].push_back(stim.response(tag[6]));
+    stim.headers[x].push_back(stim.response(tag[7]));
+    send_alone(x);
+    stim.headers[y].push_back(stim.response(tag[3]));
+    stim.headers[y].push_back(stim.response(tag[4]));
+    stim.headers[y].push_back(stim.response(tag[5]));
+    send_alone(y);
+    expect_record(x, later_lookup, 4'b0100, "lookup after the over-marked flit", 1, {48'd0, later_lookup[79:64]});
+    expect_result(x, tag[6], 0, "response to the request acting in c + 10");
+    expect_result(x, tag[7], 1, "response to the request acting in c + 11", kept_request);
+    expect_result(y, tag[3], 1, "response to the held lookup", flit[2]);
+    expect_result(y, tag[4], 1, "response to the second-pass request", flit[3]);
+    expect_result(y, tag[5], 0, "response to the dropped fifth header");
+    close_counted_case();
+  endtask
+
+  // A four-header flit on x in cycle c, then the next whole flit in c + spacing: dropped
+  // from c + 4 to c + 7, with its table clear in its own cycle 0 plus 7, and decoded in c + 8.
+  // Requests on y act in the cycle before that clear and in its cycle.
+  task automatic flit_during_second_pass(int x, int spacing);
+    string        kinds [5] = '{"four headers", "over-marked", "reserved type", "two headers", "two headers"};
+    int           y;
+    logic [63:0]  address [2];
+    logic [127:0] first [4];
+    logic [127:0] following [$];
+    logic [127:0] after [2];
+    logic [127:0] cleared_request;
+    logic [127:0] kept_request;
+    int           tag [8];
+    bit           dropped;
+
+    y = 1 - x;
+    dropped = spacing < 8;
+    open_case($sformatf("flit in c + %0d after a two-pass flit on %s, %s", spacing, x ? "B" : "A",
+                        kinds[spacing - 4]));
+    foreach (address[i])
+      address[i] = stim.random64();
+    foreach (tag[i])
+      tag[i] = next_tag();
+
+    first[0] = stim.install(24, 0, address[0], tag[0]);
+    first[1] = stim.lookup(24, 0, tag[1]);
+    first[2] = stim.install(25, 1, address[1], tag[2]);
+    first[3] = stim.lookup(24, 0, tag[3]);
+    case (spacing)
+      4: begin
+        following.push_back(stim.install(24, 0, stim.random64(), tag[4]));
+        following.push_back(stim.lookup(25, 1, next_tag()));
+        following.push_back(stim.response(next_tag()));
+        following.push_back(stim.request(26, tag[5], 0, 2, stim.random64()));
+      end
+      5: begin
+        following.push_back(stim.install(24, 0, stim.random64(), tag[4]));
+        for (int i = 0; i < 4; i++)
+          following.push_back(stim.filler());
+        following.push_back(stim.lookup(25, 1, tag[5]));
+      end
+      6: begin
+        following.push_back(stim.install(24, 0, stim.random64(), tag[4]));
+        following.push_back(stim.filler());
+        following.push_back(stim.lookup(25, 1, tag[5]));
+      end
+      default: begin
+        following.push_back(stim.lookup(24, 0, tag[4]));
+        following.push_back(stim.lookup(25, 1, tag[5]));
+      end
+    endcase
+
+    stim.align();
+    foreach (first[i])
+      stim.headers[x].push_back(first[i]);
+    stim.send(x);
+    stim.idle(x, spacing - 4);
+    foreach (following[i])
+      stim.headers[x].push_back(following[i]);
+    if (spacing == 6)
+      stim.send(x, 4'd2 + 4'(stim.random_below(14)));
+    else
+      stim.send(x);
+    if (dropped) begin
+      after[0] = stim.lookup(24, 0, next_tag());
+      after[1] = stim.lookup(25, 1, next_tag());
+      stim.headers[x].push_back(after[0]);
+      stim.headers[x].push_back(after[1]);
+      stim.send(x);
+    end
+    stim.idle(x, 4);
+
+    cleared_request = stim.request(27, tag[6], 1, 2, stim.random64());
+    kept_request = stim.request(28, tag[7], 1, 2, stim.random64());
+    stim.idle(y, spacing + 3);
+    stim.headers[y].push_back(cleared_request);
+    stim.headers[y].push_back(kept_request);
+    send_alone(y);
+
+    expect_record(x, first[0], 4'b0001, "first-pass install", 1, address[0]);
+    expect_record(x, first[1], 4'b0001, "first-pass lookup", 1, {address[0][63:16], first[1][79:64]});
+    expect_record(x, first[2], 4'b0001, "second-pass install", 1, address[1]);
+    expect_record(x, first[3], 4'b0001, "second-pass lookup", 1, {address[0][63:16], first[3][79:64]});
+    if (dropped) begin
+      expect_record(x, after[0], 4'b0100, "lookup after the dropped flit", 1, {48'd0, after[0][79:64]});
+      expect_record(x, after[1], 4'b0100, "lookup after the dropped flit", 1, {48'd0, after[1][79:64]});
+    end else begin
+      expect_record(x, following[0], 4'b0001, "lookup in c + 8", 1, {address[0][63:16], following[0][79:64]});
+      expect_record(x, following[1], 4'b0001, "lookup in c + 8", 1, {address[1][63:16], following[1][79:64]});
+    end
+    stim.align();
+    settle_expectations();
+
+    // responses to the requests of the flit in c + spacing and to those on y
+    stim.headers[y].push_back(stim.response(tag[4]));
+    stim.headers[y].push_back(stim.response(tag[5]));
+    send_alone(y);
+    stim.headers[x].push_back(stim.response(tag[6]));
+    stim.headers[x].push_back(stim.response(tag[7]));
+    send_alone(x);
+    if (dropped) begin
+      expect_result(y, tag[4], 0, "response to a request of the dropped flit");
+      expect_result(y, tag[5], 0, "response to a request of the dropped flit");
+      expect_result(x, tag[6], 0, "response to the request acting before the clear");
+    end else begin
+      expect_result(y, tag[4], 1, "response to a request in c + 8", following[0]);
+      expect_result(y, tag[5], 1, "response to a request in c + 8", following[1]);
+      expect_result(x, tag[6], 1, "response to a request with no clear", cleared_request);
+    end
+    expect_result(x, tag[7], 1, "response to the request acting in the cycle of the clear", kept_request);
+    stim.align();
+    close_counted_case();
+  endtask
+
+  // A four-header flit on x in cycle c, then a beat with first low and no flit open in
+  // c + offset. The framing error's clear waits for the second pass, and clears table y in
+  // c + 11. Requests on y act in c + 10 and c + 11.
+  task automatic framing_during_second_pass(int x, int offset);
+    int           y;
+    logic [63:0]  address;
+    logic [127:0] earlier_install;
+    logic [127:0] flit [4];
+    logic [127:0] later_lookup;
+    logic [31:0]  duplicates_before;
+    logic [31:0]  duplicates_after;
+    int           tag [7];
+
+    y = 1 - x;
+    open_case($sformatf("framing in c + %0d after a two-pass flit on %s", offset, x ? "B" : "A"));
+    address = stim.random64();
+    foreach (tag[i])
+      tag[i] = next_tag();
+    earlier_install = stim.install(30, 1, address, tag[0]);
+    stim.headers[x].push_back(earlier_install);
+    send_alone(x);
+    stim.align();
+
+    flit[0] = stim.install(31, 0, stim.random64(), tag[1]);
+    flit[1] = stim.lookup(31, 0, tag[2]);
+    flit[2] = stim.lookup(30, 1, tag[3]);
+    flit[3] = stim.request(32, tag[4], 0, 1, stim.random64());
+    foreach (flit[i])
+      stim.headers[x].push_back(flit[i]);
+    stim.send(x);
+    stim.idle(x, offset - 1);
+    stim.stray_beat(x);
+    stim.idle(x, 8);
+    stim.idle(y, 7);
+    stim.headers[y].push_back(stim.request(33, tag[5], 1, 0, stim.random64()));
+    stim.headers[y].push_back(stim.request(34, tag[6], 1, 0, stim.random64()));
+    send_alone(y);
+    expect_record(x, flit[2], 4'b0001, "second-pass lookup held ahead of the clear", 1,
+                  {address[63:16], flit[2][79:64]});
+    expect_record(x, flit[3], 4'b0100, "second-pass request", 1, {48'd0, flit[3][79:64]});
+    stim.align();
+    settle_expectations();
+
+    // The next whole flit of x is unchecked and clears table y again, so the survivors of
+    // the held clear show as duplicates of second requests on y, one for c + 11 only.
+    read_counter(y, DUPLICATES, duplicates_before);
+    stim.headers[y].push_back(stim.request(33, tag[5], 1, 0, stim.random64()));
+    stim.headers[y].push_back(stim.request(34, tag[6], 1, 0, stim.random64()));
+    send_alone(y);
+    drain();
+    read_counter(y, DUPLICATES, duplicates_after);
+    if (duplicates_after - duplicates_before != 1)
+      fail($sformatf("second requests to the tags acting in c + 10 and c + 11 counted %0d duplicates, expected 1",
+                     duplicates_after - duplicates_before));
+
+    // x's loss leaves table x alone, and its cache is cleared
+    later_lookup = stim.lookup(30, 1, next_tag());
+    stim.headers[x].push_back(later_lookup);
+    send_alone(x);
+    stim.headers[y].push_back(stim.response(tag[3]));
+    stim.headers[y].push_back(stim.response(tag[4]));
+    send_alone(y);
+    expect_record(x, later_lookup, 4'b0100, "lookup after the framing error", 1, {48'd0, later_lookup[79:64]});
+    expect_result(y, tag[3], 1, "response to the held lookup", flit[2]);
+    expect_result(y, tag[4], 1, "response to the second-pass request", flit[3]);
+    close_counted_case();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2399,6 +2764,7 @@ module toyon_tld_tb;
       "apb":         test_apb();
       "model_cases": test_model_cases();
       "random":      test_random();
+      "second_pass": test_second_pass();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
