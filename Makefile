@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 # HELP
 help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, placement, early sign-off"
+	@echo "make bench-d2  the bench's second-pass test on an RTL copy with D = 2; bench-d2-fault"
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make synth | floorplan | place | route | final   physical flow stages"
 	@echo "make signoff   flow to GDS, sign-off and our own checks, from a clean checkout, ECO 1 included"
@@ -46,7 +47,8 @@ early: $(FLOW_BUILD)/placed.odb
 # stand (-o), so that a failed flow is not started again by each of them.
 # The ECO's bench on the patched copy runs beside the others from the
 # start, because it shares no file with them and its build takes minutes.
-CI_PARTS := mutants place place-check early floorplan-check floorplan-check-faults xcheck vt-check scan-shift
+CI_PARTS := mutants bench-d2 bench-d2-fault place place-check early floorplan-check floorplan-check-faults xcheck \
+	vt-check scan-shift
 CI_AFTER_FLOW := $(foreach stage,synth floorplan placed,-o $(FLOW_BUILD)/$(stage).odb)
 CI_ECO_LOG := $(BUILD)/ci_eco1_bench.log
 

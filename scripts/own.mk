@@ -137,3 +137,70 @@ own-faults: $(OWN_DIR)/cells.v
 
 	@! grep -v ': caught$$' $(FAULT_DIR)/faults.txt
 	@echo "All $$(wc -l < $(FAULT_DIR)/faults.txt) faults caught."
+
+# BENCH AT D = 2
+# The sign-off bench overrides no parameter, so it only runs the built
+# D = 4, where the second decode pass is not elaborated. This run builds the
+# same bench with Verilator, as the sign-off bench does, on a copy of the RTL
+# whose top has D = 2. The fault removes the hold of the lanes and clears
+# that wait for the second pass, and the run must then fail.
+D2_DIR     := $(OWN_DIR)/d2
+D2_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+D2_BENCH   := model/fakeregfile_128x64.sv model/tld_ref_model.sv tb/tld_tb_pkg.sv tb/toyon_tld_tb.sv
+D2_PERIOD  := 0.94118
+D2_THREADS ?= 8
+
+# The bench's main class is one C++ file, which takes about ten minutes to
+# compile optimized and 1.5 minutes without, for a run of seconds.
+D2_OPTIMIZE := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+D2_HOLD    := assign deferring = second_due | (|second_wait);
+
+# Builds the bench on an RTL copy and runs the second-pass test: folder
+define bench_d2
+cd $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --top-module toyon_tld_tb -Mdir obj -o bench -j $(D2_THREADS) -MAKEFLAGS "$(D2_OPTIMIZE)" \
+  -I$(CURDIR)/model -I$(CURDIR)/tb cells.sv $(addprefix rtl/,$(notdir $(D2_RTL))) $(addprefix $(CURDIR)/,$(D2_BENCH)) \
+  > build.log 2>&1 \
+  || { echo "FAIL bench-d2: Verilator build stopped (see $(1)/build.log)"; exit 1; }; \
+timeout 300 obj/bench +test=second_pass +period_ns=$(D2_PERIOD) > run.log 2>&1; \
+status=$$?; \
+grep -E '^second pass|BENCH|FAIL|Error|error' run.log | head -20; \
+if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' run.log || grep -qE 'BENCH FAIL|%Error|%Fatal' run.log; then \
+  echo "FAIL bench-d2: the run did not end in BENCH PASS (status $$status, see $(1)/run.log)"; exit 1; \
+fi; \
+echo "PASS bench-d2: second-pass test at D = 2"
+endef
+
+# RTL copy with D = 2 at the top, and models of the three kit cells that
+# the RTL instantiates, from the kit's Liberty and the four-state check's
+# clock gate: folder
+define d2_copy
+rm -rf $(1) && mkdir -p $(1)/rtl && cp $(D2_RTL) $(1)/rtl/ \
+  && sed -i 's/^  parameter int D = 4$$/  parameter int D = 2/' $(1)/rtl/toyon_tld.sv \
+  && [ "$$(diff rtl/toyon_tld.sv $(1)/rtl/toyon_tld.sv | grep -c '^>')" -eq 1 ] \
+  || { echo "FAIL bench-d2: D = 2 copy of toyon_tld.sv not made"; exit 1; }; \
+sed -n '/^module AO22x2_ASAP7_75t_R(/,/^endmodule/p; /^module INVx2_ASAP7_75t_R(/,/^endmodule/p' \
+  $(OWN_DIR)/cells.v > $(1)/cells.sv \
+  && sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' scripts/xcheck_tb.sv >> $(1)/cells.sv \
+  && [ "$$(grep -c '^module' $(1)/cells.sv)" -eq 3 ] \
+  || { echo "FAIL bench-d2: models of AO22x2, INVx2 and ICGx1 not found"; exit 1; }
+endef
+
+.PHONY: bench-d2 bench-d2-fault
+bench-d2: $(OWN_DIR)/cells.v
+	@$(call d2_copy,$(D2_DIR)/good)
+	@$(call bench_d2,$(D2_DIR)/good)
+
+bench-d2-fault: $(OWN_DIR)/cells.v
+	@$(call d2_copy,$(D2_DIR)/fault)
+	@grep -qxF '    $(D2_HOLD)' rtl/tld_flit_unpack.sv \
+	  || { echo "FAIL bench-d2-fault: the lane hold line is not in tld_flit_unpack.sv"; exit 1; }
+	@grep -vxF '    $(D2_HOLD)' rtl/tld_flit_unpack.sv > $(D2_DIR)/fault/rtl/tld_flit_unpack.sv
+	@if ( $(call bench_d2,$(D2_DIR)/fault) ) > $(D2_DIR)/fault.log 2>&1; then \
+	  cat $(D2_DIR)/fault.log; echo "FAIL bench-d2-fault: the run without the lane hold passed"; exit 1; \
+	fi; \
+	grep -q '^FAIL bench-d2: the run did not end' $(D2_DIR)/fault.log \
+	  || { cat $(D2_DIR)/fault.log; echo "FAIL bench-d2-fault: the run without the lane hold did not run"; exit 1; }; \
+	grep -E 'BENCH FAIL|^FAIL' $(D2_DIR)/fault.log | head -5; \
+	echo "PASS bench-d2-fault: the run without the lane hold fails"
