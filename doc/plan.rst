@@ -611,10 +611,22 @@ requests, a macro averages about 0.5 to 1.1 mW (estimate).
 D below 4
 ---------
 
-D is a parameter of ``toyon_tld``. With D below 4 a flit with more than D
-headers takes a second decode pass in the next four-cycle slot, under the same
-bank schedule. That path must elaborate, but it is not built or verified, and
-its behaviour at the ports under full load is not specified.
+D is a parameter of ``toyon_tld``, and only D = 4 is built. With D below 4 a
+flit with more than D headers takes a second decode pass in the next
+four-cycle slot, under the same bank schedule; the interface notes, section
+"D below 4", give its behaviour at the ports. The sign-off bench runs the
+built D = 4 only, since it overrides no parameter. ``make bench-d2`` builds
+the same bench with Verilator on a copy of the RTL whose top has D = 2 and
+runs its ``second_pass`` test: flits decoded in two passes with installs and
+lookups across the passes, an over-marked flit whose clear waits for the
+second pass, a whole flit 4 to 8 cycles after a two-pass flit, and framing
+errors 1 to 4 cycles after one. ``make bench-d2-fault`` runs it on the same
+copy without the hold of the lanes and clears (the assignment of
+``deferring`` in ``tld_flit_unpack``) and passes only if the test fails.
+In the runs of ``runs/bench_d2/excerpt.txt`` the copy with D = 2 passes, and
+without the hold the over-marked flits and the flit 4 cycles after a
+two-pass flit fail; that run stops at 20 failures, before the framing cases.
+D = 3 is not simulated, and the D = 2 copy has no coverage or mutant run.
 
 RTL freeze
 ----------

@@ -182,6 +182,9 @@ Open items, none of which fails a limit:
   (`runs/r08_make_signoff.rst`).
 - The views' input setup and hold do not follow input slew; the chip must
   add the margins listed in the integration notes.
+- A build with D below 4 is simulated only by `make bench-d2`, at D = 2,
+  with the one `second_pass` test and no coverage or mutant run; D = 3 is
+  not simulated, and neither is synthesized (`doc/plan.rst`, "D below 4").
 
 ## Layout of the repository
 
@@ -227,10 +230,18 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its own placement checks,
 `signoff run --early` on the placed database, the floorplan and scan target
 check with the faults that it must catch, the four-state check, the SLVT
-share and the scan shift simulation, and, beside them from the start, the
+share, the scan shift simulation, the bench's second-pass test on an RTL
+copy with D = 2 and its run without the lane hold, which must fail (`make
+bench-d2`, `make bench-d2-fault`), and, beside them from the start, the
 lock, design and bench checks of ECO 1 on the patched copy (`make
 eco1-bench`). It prints how many of these parts passed and failed. `.ci/run` installs the Debian and Python packages that it
 uses and runs with an empty HOME.
+
+The D = 2 runs stand outside the sign-off bench because that bench overrides
+no parameter, so it elaborates only the built D = 4, where the second decode
+pass does not exist, and its list already holds the twelve runs that it
+allows. They build the same bench with Verilator, unoptimized, in about 1.5
+minutes each; D = 3 is not simulated.
 
 `make signoff` builds everything to GDS from a clean checkout, runs the
 whole sign-off, which records its figures in `runs/signoff.csv`, and beside
