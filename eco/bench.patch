@@ -85,7 +85,7 @@
    class tld_tag_event;
      longint     cycle;
      bit         request;
-@@ -90,6 +105,10 @@
+@@ -91,6 +106,10 @@
  
      logic [31:0]  counter [2][16];
      logic [31:0]  counter_history [HISTORY][2][16];
@@ -96,7 +96,7 @@
  
      bit           cache_valid [2][256];
      logic [47:0]  cache_address [2][256];
-@@ -145,11 +164,15 @@
+@@ -147,11 +166,15 @@
        ambiguous_parity = 0;
        in_reset = 1;
        decode_from = 0;
@@ -112,7 +112,7 @@
        for (int d = 0; d < 2; d++) begin
          for (int n = 0; n < 16; n++)
            counter[d][n] = '0;
-@@ -174,10 +197,47 @@
+@@ -177,10 +200,47 @@
        end
      endfunction
  
@@ -164,7 +164,7 @@
      endfunction
  
      function void clear_cache(int d);
-@@ -193,6 +253,7 @@
+@@ -196,6 +256,7 @@
  
      // Called once a core cycle, before anything else of that cycle
      function void note_cycle(longint cycle, logic [47:0] ts_count);
@@ -172,16 +172,16 @@
        time_history[cycle % HISTORY] = ts_count;
        counter_history[cycle % HISTORY] = counter;
      endfunction
-@@ -232,7 +293,7 @@
-     // FRAMING
+@@ -236,7 +297,7 @@
      // cycle is the cycle of the offending beat, or the first cycle with valid low
+     // While a second pass is due its clear waits until the decoders are free in c + 11
      function void framing_error(int d, longint cycle);
 -      counter[d][FRAMING_ERRORS]++;
 +      count(d, FRAMING_ERRORS, cycle + 2);
-       lose_headers(d, cycle + 6);
-       sequence_known[d] = 0;
-     endfunction
-@@ -306,12 +367,12 @@
+       if (cycle > two_pass_cycle0[d] && cycle <= two_pass_cycle0[d] + 4)
+         lose_headers(d, two_pass_cycle0[d] + 11);
+       else
+@@ -315,12 +376,12 @@
  
        // The first whole flit after a reset or a framing error has nothing to be checked
        // against, so a flit lost just before it is assumed and cleared for, uncounted.
@@ -196,7 +196,19 @@
          lose_headers(d, cycle + 3);
        end
        sequence_known[d] = 1;
-@@ -320,7 +381,7 @@
+@@ -332,9 +393,9 @@
+ 
+       // A whole flit that ends while a second pass holds the decoders is dropped
+       if (cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7) begin
+-        counter[d][DROPPED_HEADERS] += slots.size();
++        count(d, DROPPED_HEADERS, cycle + 3, slots.size());
+         if (flit_type > 4'd1 || slots.size() > 4)
+-          counter[d][FORMAT_ERRORS]++;
++          count(d, FORMAT_ERRORS, cycle + 3);
+         lose_headers(d, cycle + 7);
+         return;
+       end
+@@ -342,15 +403,15 @@
        if (flit_type == 4'd0)
          return;
        if (flit_type != 4'd1) begin
@@ -205,8 +217,7 @@
          lose_headers(d, cycle + 7);
          return;
        end
-@@ -330,8 +391,8 @@
-           slots.push_back(s);
+ 
        decoded = (slots.size() > 4) ? 4 : slots.size();
        if (slots.size() > 4) begin
 -        counter[d][FORMAT_ERRORS]++;
@@ -215,16 +226,16 @@
 +        count(d, DROPPED_HEADERS, cycle + 3, slots.size() - 4);
        end
  
-       lookups[0] = 0;
-@@ -345,6 +406,7 @@
-         logic [5:0]   stream;
-         logic [1:0]   entry;
+       // Headers from D on are decoded as the first headers of a flit four cycles later
+@@ -376,6 +437,7 @@
          logic [7:0]   index;
-+        int           ahead;            // lookups of this bank earlier in the flit
+         int           pass;
+         longint       event_cycle;
++        int           ahead;            // lookups of this bank earlier in the pass
          tld_record    r;
          tld_tag_event e;
  
-@@ -362,27 +424,27 @@
+@@ -400,27 +462,27 @@
          r.data[247:240] = sequence_number;
          r.data[251:248] = slots[i][3:0];
          r.care[239:192] = '0;
@@ -245,30 +256,30 @@
                r.data[255:252] = 4'b0001;
              end else begin
 -              counter[d][LOOKUPS]++;
--              lookups[stream[0]]++;
+-              lookups[pass][stream[0]]++;
 +              count(d, LOOKUPS, cycle + 3);
-+              ahead = lookups[stream[0]]++;
++              ahead = lookups[pass][stream[0]]++;
                if (!cache_valid[d][index]) begin
 -                counter[d][UNRESOLVED]++;
-+                count(d, UNRESOLVED, cycle + 7 + ahead);
++                count(d, UNRESOLVED, cycle + 4 * pass + 7 + ahead);
                  r.data[191:128] = {48'd0, header[79:64]};
                  r.data[255:252] = 4'b0100;
                end else if (cache_row_faulty(stream, entry) && !installed_here[index]) begin
 -                counter[d][CACHE_PARITY]++;
-+                count(d, CACHE_PARITY, cycle + 7 + ahead);
++                count(d, CACHE_PARITY, cycle + 4 * pass + 7 + ahead);
                  r.care[191:128] = '0;
                  r.data[255:252] = 4'b0010;
                end else begin
-@@ -400,7 +462,7 @@
+@@ -438,7 +500,7 @@
              events[d].push_back(e);
            end
            2'd2: begin
 -            counter[d][RESPONSES]++;
 +            count(d, RESPONSES, cycle + 3);
              e = new;
-             e.cycle = cycle + 3 + i;
+             e.cycle = event_cycle;
              e.request = 0;
-@@ -411,7 +473,7 @@
+@@ -449,7 +511,7 @@
              events[d].push_back(e);
            end
            default: begin
@@ -277,7 +288,7 @@
              r.data[255:252] = 4'b1000;
            end
          endcase
-@@ -478,13 +540,13 @@
+@@ -538,13 +600,13 @@
            if (r.parity_free)
              ambiguous_parity++;
            if (r.parity)
@@ -294,7 +305,7 @@
          end
        end
  
-@@ -494,7 +556,7 @@
+@@ -554,7 +616,7 @@
          if (e == null)
            continue;
          if (table_valid[d][e.tag])
@@ -303,7 +314,7 @@
          table_valid[d][e.tag] = 1;
          table_flit[d][e.tag] = e.flit;
          table_stream[d][e.tag] = e.stream;
-@@ -689,7 +751,8 @@
+@@ -749,7 +811,8 @@
      function bit idle();
        return records[0].size() == 0 && records[1].size() == 0 && results[0].size() == 0 &&
               results[1].size() == 0 && events[0].size() == 0 && events[1].size() == 0 &&
@@ -1157,7 +1168,7 @@
    // MODEL COUNTEREXAMPLES
    // Each counterexample of the protocol models becomes one case here, next to the pipeline
    // corner cases that the models were built to explore.
-@@ -2388,7 +3129,10 @@
+@@ -2753,7 +3494,10 @@
      start();
  
      case (test_name)
