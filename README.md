@@ -185,6 +185,8 @@ Open items, none of which fails a limit:
 - A build with D below 4 is simulated only by `make bench-d2`, at D = 2,
   with the one `second_pass` test and no coverage or mutant run; D = 3 is
   not simulated, and neither is synthesized (`doc/plan.rst`, "D below 4").
+  ECO 1's patched model carries the same rules with its timed counts, and
+  is not run at D = 2.
 
 ## Layout of the repository
 
