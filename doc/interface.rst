@@ -790,8 +790,9 @@ cases:
      - dropped: no records and no tag events. It is counted in FLITS, each
        of its marked slots is counted in DROPPED_HEADERS, and a reserved
        type or more than four marked slots counts one format error. Its
-       sequence number is checked and counted as for a decoded flit. The
-       cache is cleared, and the table clear acts in its own cycle 0 plus 7
+       sequence number is checked and counted as for a decoded flit, and it
+       clears nothing else. The cache is cleared, and the table clear acts
+       in its own cycle 0 plus 7
 
 A flit whose cycle 0 is c + 8 or later is decoded as usual. Flits with at
 most D headers, one every four cycles, therefore keep the full rate, and a
