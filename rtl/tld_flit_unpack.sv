@@ -18,7 +18,7 @@ module tld_flit_unpack #(
   output logic [47:0]         decode_stamp,
   output logic [7:0]          decode_sequence,
   output logic                clear_request,
-  output logic                sequence_clear,    // cycle 2 of a whole flit with a sequence error
+  output logic                sequence_clear,    // cycle 2 of an accepted flit with a sequence error
   output logic [47:0]         count_inc,
   output logic                busy
 );
@@ -184,6 +184,7 @@ module tld_flit_unpack #(
   logic lanes_full;                    // cycle 2 of a whole flit
   logic sequence_flag;
   logic resync_flag;                   // first whole flit after reset or framing error
+  logic accepted;
 
   always_ff @(posedge decode_clk) begin
     if (decode_rst)
@@ -199,12 +200,14 @@ module tld_flit_unpack #(
   // a broken flit is not checked and takes the framing error's clear instead.
   // The first whole flit after a reset or a framing error cannot be checked,
   // so a flit lost just before it would go unseen: it clears as well.
-  assign sequence_clear = lanes_full & (sequence_flag | resync_flag);
+  // A dropped flit raises neither, because a clear ahead of the second pass
+  // would act before that pass's lookups and responses. Its collision clear
+  // waits for them.
+  assign sequence_clear = accepted & (sequence_flag | resync_flag);
 
   // SECOND PASS
   // With D below 4, headers beyond D are decoded in the next four-cycle
   // slot. A whole flit that ends while that slot is taken is dropped.
-  logic accepted;
   logic collision;
   logic pass_load;
   logic raw_clear;
