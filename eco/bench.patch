@@ -181,25 +181,23 @@
        if (cycle > two_pass_cycle0[d] && cycle <= two_pass_cycle0[d] + 4)
          lose_headers(d, two_pass_cycle0[d] + 11);
        else
-@@ -315,12 +376,12 @@
- 
-       // The first whole flit after a reset or a framing error has nothing to be checked
+@@ -318,10 +379,10 @@
        // against, so a flit lost just before it is assumed and cleared for, uncounted.
+       // A flit dropped behind a second pass is still checked, but only its drop clears.
+       dropped = cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7;
 -      counter[d][FLITS]++;
 +      count(d, FLITS, cycle + 3);
        next_sequence = last_sequence[d] + 8'd1;
-       if (!sequence_known[d]) begin
-         lose_headers(d, cycle + 3);
-       end else if (sequence_number != next_sequence) begin
+       if (sequence_known[d] && sequence_number != next_sequence)
 -        counter[d][SEQUENCE_ERRORS]++;
 +        count(d, SEQUENCE_ERRORS, cycle + 3);
+       if (!dropped && (!sequence_known[d] || sequence_number != next_sequence))
          lose_headers(d, cycle + 3);
-       end
        sequence_known[d] = 1;
-@@ -332,9 +393,9 @@
+@@ -333,9 +394,9 @@
  
        // A whole flit that ends while a second pass holds the decoders is dropped
-       if (cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7) begin
+       if (dropped) begin
 -        counter[d][DROPPED_HEADERS] += slots.size();
 +        count(d, DROPPED_HEADERS, cycle + 3, slots.size());
          if (flit_type > 4'd1 || slots.size() > 4)
@@ -208,7 +206,7 @@
          lose_headers(d, cycle + 7);
          return;
        end
-@@ -342,15 +403,15 @@
+@@ -343,15 +404,15 @@
        if (flit_type == 4'd0)
          return;
        if (flit_type != 4'd1) begin
@@ -227,7 +225,7 @@
        end
  
        // Headers from D on are decoded as the first headers of a flit four cycles later
-@@ -376,6 +437,7 @@
+@@ -377,6 +438,7 @@
          logic [7:0]   index;
          int           pass;
          longint       event_cycle;
@@ -235,7 +233,7 @@
          tld_record    r;
          tld_tag_event e;
  
-@@ -400,27 +462,27 @@
+@@ -401,27 +463,27 @@
          r.data[247:240] = sequence_number;
          r.data[251:248] = slots[i][3:0];
          r.care[239:192] = '0;
@@ -270,7 +268,7 @@
                  r.care[191:128] = '0;
                  r.data[255:252] = 4'b0010;
                end else begin
-@@ -438,7 +500,7 @@
+@@ -439,7 +501,7 @@
              events[d].push_back(e);
            end
            2'd2: begin
@@ -279,7 +277,7 @@
              e = new;
              e.cycle = event_cycle;
              e.request = 0;
-@@ -449,7 +511,7 @@
+@@ -450,7 +512,7 @@
              events[d].push_back(e);
            end
            default: begin
@@ -288,7 +286,7 @@
              r.data[255:252] = 4'b1000;
            end
          endcase
-@@ -538,13 +600,13 @@
+@@ -539,13 +601,13 @@
            if (r.parity_free)
              ambiguous_parity++;
            if (r.parity)
@@ -305,7 +303,7 @@
          end
        end
  
-@@ -554,7 +616,7 @@
+@@ -555,7 +617,7 @@
          if (e == null)
            continue;
          if (table_valid[d][e.tag])
@@ -314,7 +312,7 @@
          table_valid[d][e.tag] = 1;
          table_flit[d][e.tag] = e.flit;
          table_stream[d][e.tag] = e.stream;
-@@ -749,7 +811,8 @@
+@@ -750,7 +812,8 @@
      function bit idle();
        return records[0].size() == 0 && records[1].size() == 0 && results[0].size() == 0 &&
               results[1].size() == 0 && events[0].size() == 0 && events[1].size() == 0 &&
@@ -1168,7 +1166,15 @@
    // MODEL COUNTEREXAMPLES
    // Each counterexample of the protocol models becomes one case here, next to the pipeline
    // corner cases that the models were built to explore.
-@@ -2753,7 +3494,10 @@
+@@ -2803,7 +3544,6 @@
+ 
+     // counters cleared, so that they hold this case alone
+     apb_check(1, COMMAND_ADDRESS, 1, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND clear");
+-    model.clear_counters();
+ 
+     flit[0] = stim.install(18, 0, stim.random64(), tag[1]);
+     flit[1] = stim.reserved_kind(stim.chance(50) ? 0 : 3);
+@@ -2899,7 +3639,10 @@
      start();
  
      case (test_name)

@@ -290,6 +290,7 @@ package tld_ref_model;
       int           lookups [2][2];
       bit           installed_here [256];
       bit           two_pass;
+      bit           dropped;
       tld_flit      f;
       tld_flit      passes [2];
 
@@ -315,14 +316,14 @@ package tld_ref_model;
 
       // The first whole flit after a reset or a framing error has nothing to be checked
       // against, so a flit lost just before it is assumed and cleared for, uncounted.
+      // A flit dropped behind a second pass is still checked, but only its drop clears.
+      dropped = cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7;
       counter[d][FLITS]++;
       next_sequence = last_sequence[d] + 8'd1;
-      if (!sequence_known[d]) begin
-        lose_headers(d, cycle + 3);
-      end else if (sequence_number != next_sequence) begin
+      if (sequence_known[d] && sequence_number != next_sequence)
         counter[d][SEQUENCE_ERRORS]++;
+      if (!dropped && (!sequence_known[d] || sequence_number != next_sequence))
         lose_headers(d, cycle + 3);
-      end
       sequence_known[d] = 1;
       last_sequence[d] = sequence_number;
 
@@ -331,7 +332,7 @@ package tld_ref_model;
           slots.push_back(s);
 
       // A whole flit that ends while a second pass holds the decoders is dropped
-      if (cycle >= two_pass_cycle0[d] + 4 && cycle <= two_pass_cycle0[d] + 7) begin
+      if (dropped) begin
         counter[d][DROPPED_HEADERS] += slots.size();
         if (flit_type > 4'd1 || slots.size() > 4)
           counter[d][FORMAT_ERRORS]++;

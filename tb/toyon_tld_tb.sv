@@ -2437,6 +2437,22 @@ module toyon_tld_tb;
     for (int d = 0; d < 2; d++)
       for (int offset = 1; offset <= 4; offset++)
         framing_during_second_pass(d, offset);
+
+    // Reserved-type flits on both directions clear both tables, so the tags can start again
+    for (int d = 0; d < 2; d++)
+      stim.send(d, 4'd2 + 4'(stim.random_below(14)));
+    stim.align();
+    drain();
+    second_pass_tags = 0;
+    for (int d = 0; d < 2; d++) begin
+      dropped_flit_second_pass(d, 0, 0);
+      dropped_flit_second_pass(d, 1, 0);
+      dropped_flit_second_pass(d, 1, 2);
+      dropped_flit_second_pass(d, 0, 1);
+      dropped_flit_second_pass(d, 1, 1);
+      dropped_flit_second_pass(d, 2, 0);
+      dropped_flit_second_pass(d, 2, 1);
+    end
   endtask
 
   // A four- and a three-header flit on x, eight cycles apart, then responses on y to the
@@ -2740,6 +2756,136 @@ module toyon_tld_tb;
     expect_record(x, later_lookup, 4'b0100, "lookup after the framing error", 1, {48'd0, later_lookup[79:64]});
     expect_result(y, tag[3], 1, "response to the held lookup", flit[2]);
     expect_result(y, tag[4], 1, "response to the second-pass request", flit[3]);
+    close_counted_case();
+  endtask
+
+  // A four-header flit on x in cycle c, then a whole flit dropped behind its second pass:
+  // cause 0 in c + 4 with a sequence error, 1 in c + 5 as the first whole flit after a stray
+  // beat in c + 1, 2 in c + 4 with the right sequence number. The drop clears the cache after
+  // the second pass and table y in its own cycle 0 plus 7, and the next flit follows at once.
+  // The stray beat's held clear of table y acts in c + 11, one cycle ahead of its drop's.
+  // Order 0 has the lookup in header 2 and the response in header 3, 1 swaps them, and 2 has
+  // lookups in both, in one bank.
+  task automatic dropped_flit_second_pass(int x, int cause, int order);
+    string        causes [3] = '{"sequence error", "first whole flit after a stray beat", "right sequence number"};
+    string        orders [3] = '{"lookup then response", "response then lookup", "two lookups"};
+    int           counters [5] = '{UNRESOLVED, STRAY, RESULTS, SEQUENCE_ERRORS, FRAMING_ERRORS};
+    int           y;
+    int           drop_cycle;
+    logic [63:0]  address;
+    logic [127:0] held_request;
+    logic [127:0] flit [4];
+    logic [127:0] dropped [2];
+    logic [127:0] after [2];
+    logic [127:0] cleared_request;
+    logic [127:0] kept_request;
+    logic [31:0]  value;
+    int           expected [5];
+    string        message;
+    int           tag [9];
+
+    y = 1 - x;
+    drop_cycle = cause == 1 ? 5 : 4;
+    open_case($sformatf("flit dropped in c + %0d after a two-pass flit on %s, %s, %s", drop_cycle,
+                        x ? "B" : "A", causes[cause], orders[order]));
+    address = stim.random64();
+    foreach (tag[i])
+      tag[i] = next_tag();
+
+    // stream 18 entry 2 holds the address, and table y holds tag 0
+    held_request = stim.request(23, tag[0], 1, 1, stim.random64());
+    stim.headers[x].push_back(stim.install(18, 2, address, stim.filler_tag()));
+    send_alone(x);
+    stim.headers[y].push_back(held_request);
+    send_alone(y);
+    stim.align();
+    drain();
+
+    // counters cleared, so that they hold this case alone
+    apb_check(1, COMMAND_ADDRESS, 1, 0, 0, 0, CORE_ACCESS_LIMIT, "COMMAND clear");
+    model.clear_counters();
+
+    flit[0] = stim.install(18, 0, stim.random64(), tag[1]);
+    flit[1] = stim.reserved_kind(stim.chance(50) ? 0 : 3);
+    flit[2] = order == 1 ? stim.response(tag[0]) : stim.lookup(18, 2, tag[2]);
+    flit[3] = order == 0 ? stim.response(tag[0]) : stim.lookup(18, 2, tag[3]);
+    dropped[0] = stim.install(18, 2, stim.random64(), stim.filler_tag());
+    dropped[1] = stim.lookup(18, 0, tag[4]);
+    after[0] = stim.lookup(18, 2, tag[5]);
+    after[1] = stim.lookup(18, 0, tag[6]);
+    foreach (flit[i])
+      stim.headers[x].push_back(flit[i]);
+    stim.send(x);
+    if (cause == 1)
+      stim.stray_beat(x);
+    foreach (dropped[i])
+      stim.headers[x].push_back(dropped[i]);
+    stim.send(x, 4'd1, 4, cause == 0 ? 8 : 0);
+    foreach (after[i])
+      stim.headers[x].push_back(after[i]);
+    stim.send(x);
+    stim.idle(x, 4);
+
+    // headers 0 and 1 of y act in the cycle before the table clear and in its cycle
+    cleared_request = stim.request(24, tag[7], 1, 1, stim.random64());
+    kept_request = stim.request(25, tag[8], 1, 1, stim.random64());
+    stim.idle(y, drop_cycle + 3);
+    stim.headers[y].push_back(cleared_request);
+    stim.headers[y].push_back(kept_request);
+    send_alone(y);
+
+    expect_record(x, flit[0], 4'b0001, "first-pass install", 1, flit[0][127:64]);
+    expect_record(x, flit[1], 4'b1000, "header of reserved kind", 1, '0);
+    for (int i = 2; i < 4; i++) begin
+      if (flit[i][1:0] == 2'd1) begin
+        expect_record(x, flit[i], 4'b0001, $sformatf("lookup in header %0d", i), 1,
+                      {address[63:16], flit[i][79:64]});
+      end else begin
+        expect_record(x, flit[i], 4'b0000, $sformatf("response in header %0d", i), 1, '0);
+        expect_result(x, tag[0], 1, $sformatf("response in header %0d", i), held_request);
+      end
+    end
+    expect_record(x, after[0], 4'b0100, "lookup in the flit after the dropped one", 1, {48'd0, after[0][79:64]});
+    expect_record(x, after[1], 4'b0100, "lookup in the flit after the dropped one", 1, {48'd0, after[1][79:64]});
+    stim.align();
+    settle_expectations();
+
+    // only the lookups after the drop are unresolved
+    expected = '{2, 0, order < 2, cause == 0, cause == 1};
+    message = "";
+    foreach (counters[i]) begin
+      read_counter(x, counters[i], value);
+      if (value == expected[i])
+        continue;
+      if (message != "")
+        message = {message, ", "};
+      message = {message, $sformatf("%s %0d (expected %0d)", counter_name(counters[i]), value, expected[i])};
+    end
+    if (message != "")
+      fail($sformatf("counters of %s after the three flits: %s", x ? "B" : "A", message));
+
+    // table x keeps its requests, and the dropped flit entered none
+    stim.headers[y].push_back(stim.response(tag[1]));
+    for (int i = 2; i < 4; i++)
+      if (flit[i][1:0] == 2'd1)
+        stim.headers[y].push_back(stim.response(flit[i][23:16]));
+    stim.headers[y].push_back(stim.response(tag[4]));
+    send_alone(y);
+    stim.headers[x].push_back(stim.response(tag[7]));
+    stim.headers[x].push_back(stim.response(tag[8]));
+    if (order == 2)
+      stim.headers[x].push_back(stim.response(tag[0]));
+    send_alone(x);
+    expect_result(y, tag[1], 1, "response to the first-pass install", flit[0]);
+    for (int i = 2; i < 4; i++)
+      if (flit[i][1:0] == 2'd1)
+        expect_result(y, flit[i][23:16], 1, $sformatf("response to the lookup in header %0d", i), flit[i]);
+    expect_result(y, tag[4], 0, "response to a request of the dropped flit");
+    expect_result(x, tag[7], 0, "response to the request acting before the clear");
+    expect_result(x, tag[8], 1, "response to the request acting in the cycle of the clear", kept_request);
+    if (order == 2)
+      expect_result(x, tag[0], 0, "response to the request held before the clear");
+    stim.align();
     close_counted_case();
   endtask
 
