@@ -619,8 +619,11 @@ built D = 4 only, since it overrides no parameter. ``make bench-d2`` builds
 the same bench with Verilator on a copy of the RTL whose top has D = 2 and
 runs its ``second_pass`` test: flits decoded in two passes with installs and
 lookups across the passes, an over-marked flit whose clear waits for the
-second pass, a whole flit 4 to 8 cycles after a two-pass flit, and framing
-errors 1 to 4 cycles after one. ``make bench-d2-fault`` runs it on the same
+second pass, a whole flit 4 to 8 cycles after a two-pass flit, framing
+errors 1 to 4 cycles after one, and a flit dropped behind a second pass
+with a sequence error, as the first whole flit after a stray beat, or with
+the right sequence number, whose clears must follow the second pass's
+lookup and response. ``make bench-d2-fault`` runs it on the same
 copy without the hold of the lanes and clears (the assignment of
 ``deferring`` in ``tld_flit_unpack``) and passes only if the test fails.
 In the runs of ``runs/bench_d2/excerpt.txt`` the copy with D = 2 passes, and
@@ -633,4 +636,6 @@ RTL freeze
 
 The RTL is frozen at commit 95d1f09, after the first whole sign-off run
 showed no fault in it. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+review or a failing test, written in its commit message. The one change
+since, at commit 76718b6, is in the logic of D below 4: at D = 4 its
+synthesis gives the frozen synthesis database byte for byte.

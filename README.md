@@ -187,6 +187,11 @@ Open items, none of which fails a limit:
   not simulated, and neither is synthesized (`doc/plan.rst`, "D below 4").
   ECO 1's patched model carries the same rules with its timed counts, and
   is not run at D = 2.
+- The test has no flit with a sequence error dropped in c + 6 or c + 7
+  after a two-pass flit, where a sequence clear raised by the dropped flit
+  would change the cycle of the other table's clear. The interface notes
+  do not give the cycle of a dropped flit's counts (the RTL and ECO 1's
+  model make them in its cycle 0 plus 3).
 
 ## Layout of the repository
 
