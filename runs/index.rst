@@ -19,6 +19,7 @@ r08    2026-12-24  GDS, sign-off   +11       0         +12       0         0    
 r09    2026-12-24  GDS, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 r10    2026-12-24  ECO, sign-off   +10       0         +10       0         0      62,185      8,554 (10,801 with macros)
 r11    2026-12-25  ECO, sign-off   +10       0         +10       0         0      62,194      8,554 (10,801 with macros)
+r12    2026-12-26  ECO, sign-off   +11       0         +12       0         0      62,052      8,541 (10,788 with macros)
 =====  ==========  ==============  ========  ========  ========  ========  =====  ==========  ========================
 
 Records:
@@ -78,6 +79,10 @@ Records:
   a clone whose flow and ECO stages were built at earlier commits with the
   same inputs: SIGNOFF PASS on the frozen design, SIGNOFF OPEN on the ECO
   (rerouted nets 785 against 720).
+- `r12 <r12_d_below_4.rst>`_: the sequence clear of a flit dropped at D
+  below 4, the RTL change that keeps the D = 4 synthesis byte for byte, and
+  the flow and ECO 1 rebuilt by make on it: SIGNOFF PASS on the frozen
+  design with the rtl check and every recorded figure equal to r09's.
 
 CI time
 -------

@@ -31,7 +31,11 @@ make exited 0 (`runs/r09_make_signoff.rst`). Its databases equal those of
 run r08 byte for byte at every stage, so every figure of r08 stands.
 `signoff/pending` is empty. The RTL is frozen at commit 95d1f09; a later
 RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit. The one change since, at commit 76718b6, is in the
+logic of D below 4. Run r12 (`runs/r12_d_below_4.rst`) rebuilt the layout
+by make on it: the sign-off command gave SIGNOFF PASS, 29 passed, its rtl
+check proved the changed RTL equal to the routed netlist, and every figure
+that `runs/signoff.csv` records came out equal to run r09's.
 
 Release: 1.2.1, tag `v1.2.1`, with the figures and databases of run r09.
 The sign-off command's release run on r09's build gave SIGNOFF PASS, 29
@@ -137,8 +141,9 @@ Open for 1.3:
 | Sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | r09 |
 
 Every figure in the table comes from run r09 at commit ca70655, with the
-frozen RTL of commit 95d1f09, and equals run r08's. The block is flat, so
-its sign-off timing is its flat timing. A figure marked estimate rests on
+frozen RTL of commit 95d1f09, and equals run r08's. Those that the sign-off
+command records equal run r12's as well. The block is flat, so its
+sign-off timing is its flat timing. A figure marked estimate rests on
 the register file's typical-only Liberty: a path through a macro, the
 macros' power, or their current in the IR analysis. The macro checks carry
 the derates of the plan (Memories). The clock figures come from the trunk
@@ -174,7 +179,9 @@ Open items, none of which fails a limit:
   flat timing of several copies at a chip level has been run.
 - The apb_clk and ts_clk balance chains leave residuals of about 45 ps at
   each corner.
-- Six mutants stay alive, with the reasons in `runs/r04_tests.rst`.
+- Seven mutants stay alive in the draw of the current RTL (run r12): the
+  six of `runs/r04_tests.rst`, with their reasons, and `u_enable.tag_enable`
+  stuck at 0 in the tag region's recent term, which has no better test yet.
 - The SRAM has only a typical Liberty, so macro paths, power and IR drop
   are estimates, and its checks carry derates taken from the kit's flops.
 - The drop of the worst IR point from r04 (11.4 mV) to r06 (8.73 mV) is
