@@ -639,4 +639,5 @@ showed no fault in it. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message. The one change
 since, at commit 76718b6, is in the logic of D below 4: at D = 4 its
 synthesis gives the frozen synthesis database byte for byte, and the sign-off
-command's rtl check proves it equal to the block's routed netlist (run r12).
+command's rtl check proves it equal to the routed netlists of the block and
+of ECO 1 (run r12).

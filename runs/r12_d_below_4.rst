@@ -118,8 +118,19 @@ finds every recorded figure equal to run r09's, among them setup +10.6 ps
 at SS, shift hold +4.3 ps at SS, 62,052 cells and 401,369 um of wire, so the
 rebuilt layout is r09's and every figure of r09 stands.
 
-ECO 1's configuration ran in the same way on ``eco1.odb``. Its result is
-not in this record yet.
+ECO 1's configuration ran in the same way on ``eco1.odb`` and its patched
+copy of the RTL. The checks that had ended when this record was written
+all passed, the frozen check among them, and ``rtl`` proves the patched copy
+of the changed RTL equal to the ECO's routed netlist::
+
+  PASS  frozen       7 of 7 items passed, 196 s
+  PASS  bench        18 of 18 items passed, 3924 s
+  PASS  equiv        6 of 6 items passed, 3934 s
+  PASS  rtl          6 of 6 items passed, 4013 s
+  PASS  mutants      2 of 2 items passed, 4191 s
+
+The gate-level simulation, power, IR drop, goals and record checks of the
+ECO's run, and so its verdict, had not ended when this record was written.
 
 The mutant draw follows the RTL's text, so it moved with the change. It
 caught 27 of 30 (90%) and 16 of 20 in the control logic (80%), against 17
@@ -137,3 +148,7 @@ Not run or not met
 - D = 3 is not simulated. The bench has no flit with a sequence error
   dropped in c + 6 or c + 7.
 - The seventh surviving mutant above.
+- The verdict of ECO 1's sign-off run on these databases, whose
+  gate-level simulation, power, IR drop, goals and record checks had not
+  ended. The ECO's goal on rerouted nets stays missed (574 and 10 nets named
+  by the stages, as in run r11, whose count was 785).

@@ -77,7 +77,11 @@ release 1.3 needs. The frozen design gave SIGNOFF PASS, 28 passed, with
 run r09's figures. The ECO's configuration gave SIGNOFF OPEN: every check
 passed but the ECO's own goal on rerouted nets, 785 against the 720 that
 the plan note derived before the run, which stands in `signoff/pending`.
-Every check of our own and the ECO's views passed. ECO 1 in run r11:
+Every check of our own and the ECO's views passed. Run r12 rebuilt ECO 1
+by make on the RTL of commit 76718b6 with run r11's cell and net counts,
+and the sign-off command's rtl check proved the patched copy of that RTL
+equal to the ECO's routed netlist (`runs/r12_d_below_4.rst`). ECO 1 in run
+r11:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
