@@ -150,5 +150,5 @@ Not run or not met
 - The seventh surviving mutant above.
 - The verdict of ECO 1's sign-off run on these databases, whose
   gate-level simulation, power, IR drop, goals and record checks had not
-  ended. The ECO's goal on rerouted nets stays missed (574 and 10 nets named
-  by the stages, as in run r11, whose count was 785).
+  ended. The ECO's goal on rerouted nets stays in ``signoff/pending`` with
+  run r11's figure (785): the stages named the same 574 and 10 nets here.
